@@ -3,9 +3,9 @@
 .. Mendoza-SAD block specification
 .. ==========================================================================
 
-==============================
+===============================
 Mendoza-SAD Block Specification
-==============================
+===============================
 
 1 Design
 ========
@@ -16,19 +16,22 @@ memory request per cycle from its mesh stop, matches the physical address
 against ``NUM_RULES`` decode rules, hashes the interleave granule to a way,
 reads the target entry of that way from a two-port SRAM and sends the
 request to the slice's memory controller (MC) or along the spine to the
-cross-cluster (XC) or remote-socket (RS) agent. Ordered reads are kept in
+cross-cluster (XC) or remote-socket (RS) agent. Ordered requests are kept in
 order per request ID. Each slice carries a thermal sensor. The top level
 (``sad_cluster``) holds the spine stations and arbiters, the configuration
 decoder and the sensor readout.
 
 The process is ASAP7. The core clock ``clk`` runs at 1.1 GHz (909 ps) at the
-SS corner, 0.63 V and 100 C. ``NUM_RULES`` is 24 (16 to 32 are accepted).
+SS corner, 0.63 V and 100 C. ``NUM_RULES`` is 24, and 16 to 32 are accepted.
+A slice is estimated at 25,000 cells and the top's own logic at 14,000. The
+first synthesis sets ``NUM_RULES`` within its range to bring the slice
+nearest its estimate.
 
 The following table lists the fixed names.
 
-========================  ===============================================
+========================  ====================================================
 Item                      Name
-========================  ===============================================
+========================  ====================================================
 Top level                 ``sad_cluster``
 Hardened partition        ``sad_slice``, instances ``u_slice0`` to ``u_slice3``
 Core clock                ``clk``
@@ -39,7 +42,7 @@ Scan ports                ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 Target-list SRAM          ``fakeregfile_128x64`` behind ``sad_target_ram``
 Parking SRAM              ``fakeregfile_32x46`` behind ``sad_park_ram``
 Sensor macro              ``sad_thermal_sensor``, instance ``u_sensor``
-========================  ===============================================
+========================  ====================================================
 
 Slices 0 and 2 form the left column (orientation R0), slices 1 and 3 the
 right column (mirrored about the vertical axis). Slices 0 and 1 form the
@@ -62,7 +65,7 @@ Bits         Field     Meaning
 ===========  ========  ===================================================
 45:0         line      line address, physical address bits 51:6
 53:46        id        request ID
-54           ordered   1: ordered read, kept in order with older ordered
+54           ordered   1: ordered request, kept in order with older ordered
                        requests of the same ID
 55           write     1: write
 63:56        attr      attributes, passed through
@@ -84,7 +87,8 @@ either kind takes a tracker entry and its response is returned in order.
 2.2 Response flit
 -----------------
 
-Every response link carries the same 64-bit flit.
+Every response link carries the same 64-bit flit, with the fields in the
+following table.
 
 ===========  ========  ===================================================
 Bits         Field     Meaning
@@ -108,7 +112,7 @@ slice are handled as responses (opc is passed through).
 -------------------------
 
 Configuration arrives on the cluster's XC response input. A header flit has
-opc 2. The following table gives its fields.
+opc 2 and the fields in the following table.
 
 ===========  ========  ===================================================
 Bits         Field     Meaning
@@ -116,20 +120,22 @@ Bits         Field     Meaning
 1:0          opc       2
 2            commit    1: commit, no data flit follows; 0: write, one data
                        flit follows
+3            (none)    zero
 15:4         addr      configuration address (section 6)
-63:16        --        zero
+63:16        (none)    zero
 ===========  ========  ===================================================
 
 A write is a header flit followed by exactly one data flit, with no other
 flit between them on the link. The spine takes the next flit after a write
-header as its data, whatever its contents. A commit is one header flit.
+header as its data, whatever its contents. All 64 bits of the data flit are
+the write data. A commit is one header flit.
 
 2.4 Telemetry packet
 --------------------
 
 The sensor readout sends one telemetry packet per measurement on the
 cluster's XC request output. It is a request flit with ``telem`` set and the
-following fields. Every other bit is zero.
+fields in the following table. Every other bit is zero.
 
 ===========  ===========  ================================================
 Bits         Field        Meaning
@@ -185,7 +191,7 @@ is ``{active_half, index}``.
 3.3 Target entry and route
 --------------------------
 
-A target-list SRAM entry is 64 bits.
+A target-list SRAM entry is 64 bits, with the fields in the following table.
 
 ===========  ========  ===================================================
 Bits         Field     Meaning
@@ -193,7 +199,7 @@ Bits         Field     Meaning
 2:0          socket    target socket
 4:3          cluster   target die cluster
 8:5          channel   target channel
-63:9         --        reserved, written as zero and not read
+63:9         (none)    reserved, written as zero and not read
 ===========  ========  ===================================================
 
 The slice compares the entry with its own identity (configuration address
@@ -205,24 +211,24 @@ channel are written into the outbound flit on every route.
 4 Slice request pipeline
 ========================
 
-Every stage advances every cycle. The following table gives the stages.
+Every stage advances every cycle and nothing inside the pipeline stalls.
+The following table gives the stages.
 
-=====  ===============================================================  ===========================
-Stage  Work                                                             Register at the end
-=====  ===============================================================  ===========================
-P0     flit captured at the pins into the ingress queue                 queue head, address copies
+=====  ================================================================  ============================
+Stage  Work                                                              Register at the end
+=====  ================================================================  ============================
+P0     flit captured at the pins into the ingress queue                  queue head, address copies
 P1     2 x NUM_RULES comparators, residues modulo 3 for shifts 0 to 9    hit vector, residues, fields
-P2     lowest hit wins, mux of rule fields, way hash, SRAM address     SRAM read address (macro)
-P3     target entry, route decode                                       routed request
-P4     outbound flit, tracker tag for an ordered request, error        egress register at the pins
+P2     lowest hit wins, mux of rule fields, way hash, SRAM address       SRAM read address (macro)
+P3     target entry, route decode                                        routed request
+P4     outbound flit, tracker tag for an ordered request, error          egress register at the pins
        response for a decode miss
-=====  ===============================================================  ===========================
+=====  ================================================================  ============================
 
-A request at the slice's mesh request pins in cycle t, with an empty
-ingress queue and room everywhere, enters P1 in cycle t+1 and is at the MC
-or spine request pins in cycle t+5. A spine request passes one register at
-the top (the bottom station) and is at the cluster's XC or RS request pins
-in cycle t+6.
+The request address fans out to 2 x 24 = 48 comparators in P1. It is
+copied in P0 into one register for each group of about six rules, and each
+group's comparators are placed beside their rules (section 12.2). Section 9
+gives the latency of each route.
 
 4.1 Admission
 -------------
@@ -238,8 +244,15 @@ P4.
 * The error-response queue has at least N + 1 free entries.
 * No commit is being applied in the next cycle (section 6.2).
 
-A full destination therefore backs up into the ingress queue and the mesh
-request link, and never into the pipeline.
+The route of a request is not known until P3, so every request reserves
+room in both egress queues and in the error-response queue. A full
+destination therefore backs up into the ingress queue and the mesh request
+link, and never into the pipeline. The error-response queue is reserved in
+the same way because an unordered error response waits in it while the
+mesh response link has no credit, and it must never overflow then.
+
+At one request per cycle N is 4, so each of the 8-entry queues keeps
+admitting while it holds at most 3 entries.
 
 4.2 Queue sizes and credits
 ---------------------------
@@ -266,12 +279,19 @@ Cluster XC response input            8        ``spn_xc_rsp_crd``
 Cluster RS response input            8        ``spn_rs_rsp_crd``
 ===================================  =======  ==================================
 
-The spine egress queue holds XC and RS requests in order. Its head leaves
-when the credit of its own agent is available. A request waiting for XC
-credit therefore also holds back the RS requests behind it.
+The spine egress queue holds XC and RS requests in order. The slice keeps
+one credit count for each agent's queue at the bottom station, fed by that
+agent's own credit signal. The head leaves when the credit of its own agent
+is available, so a request waiting for XC credit also holds back the RS
+requests behind it.
 
-A sender's credit counter is 4 bits wide. A partner must never return more
-credits than the receiver's queue size.
+A sender's credit counter is 4 bits wide, so a receiver may return at most
+15 credits. A receiver never returns more credits than its queue has
+entries.
+
+A receiver in the cluster asserts its credit output two cycles after the
+cycle in which an entry frees at the earliest, because the credit output is
+registered behind a count of owed credits.
 
 4.3 Throughput conditions
 -------------------------
@@ -285,6 +305,36 @@ A slice sustains one request per cycle while all of the following hold:
   at most one flit per cycle. Above that, the bottom station serves the
   slices in rotation, so each slice receives an equal share.
 
+The first condition follows from the credit loop. A flit that leaves a
+sender in cycle t is at the partner's pins in that cycle. A partner that
+returns its credit by cycle t + 4 has it counted at the edge ending t + 4,
+and the sender can spend it again in cycle t + 5. A loop of 5 cycles needs
+5 credits, so the partner must return at least 5 after reset. The slice's
+own receivers close the loop sooner. A flit at the mesh request pins in
+cycle t enters P1 in cycle t + 1, and its credit is asserted in cycle
+t + 3. The 8-entry ingress queue therefore covers a loop of 4 cycles with 4
+cycles to spare for the mesh stop's own registers.
+
+The second condition follows from the tracker. A request at the slice's
+input pins in cycle t is admitted with a reserved entry in cycle t + 1 and
+is at the output pins in cycle t + 5. With R the round trip from the
+slice's request output pins to its response input pins, the response is at
+the pins in cycle t + 5 + R, is at its queue head in cycle t + 6 + R and
+frees its entry when it leaves in that cycle at the earliest. An entry is
+therefore held for R + 6 cycles. At one request per cycle with an ordered
+share f, f x (R + 6) entries are held on average, and no more than 32
+exist. All ordered requests allow a round trip of up to 26 cycles. A
+60-cycle round trip allows an ordered share of at most 32 / 66 = 48%.
+
+The third condition follows from the spine. Each bottom request link
+carries one flit per cycle for all four slices. When each slice sends 3 of
+every 4 requests to XC (an interleave across four die clusters), the slices
+offer 3 flits per cycle to one link and each gets a third of its XC demand.
+Because admission reserves spine egress room for every request (section
+4.1), the whole slice then slows to a third of a request per cycle, its MC
+requests included. The telemetry packet takes one XC flit per measurement
+(once per millisecond) and is negligible.
+
 5 Tracker and responses
 =======================
 
@@ -294,14 +344,22 @@ A slice sustains one request per cycle while all of the following hold:
 Every ordered request allocates one of 32 tracker entries in P4, whether or
 not it hit a rule. Its tag is the entry number. Each entry holds the request
 ID, a link to the next entry of the same ID, and a parked flag. The entries
-of one ID form a list from oldest (the head) to youngest.
+of one ID form a list from oldest (the head) to youngest. An entry may send
+(``send_ok``) when it is valid, the head of its ID and not parked.
 
-A response of an ordered request carries its entry's tag. If that entry is
-the head of its ID, the response leaves at once and the entry frees. If it
-is not, the response is written into the parking SRAM at its tag and the
-entry is marked parked. A parked response leaves as soon as its entry has
-become the head of its ID, and its entry then frees. Unordered requests
-take no entry, and their responses pass through.
+A response of an ordered request carries its entry's tag. If that entry may
+send, the response competes for the mesh response link at once and its
+entry frees when it leaves. If it may not, the response is written into the
+parking SRAM at its tag and the entry is marked parked. A parked response
+is released as soon as its entry has become the head of its ID, competes
+for the mesh response link, and its entry frees when it leaves. Unordered
+requests take no entry, and their responses pass through.
+
+``send_ok`` is the state at the start of the cycle. A response whose
+predecessor leaves in the same cycle therefore finds ``send_ok`` at 0 and is
+parked, and it is released in a later cycle. An allocation in the cycle in
+which the same ID's last entry frees makes the new entry the head of its
+ID.
 
 5.2 Response sources
 --------------------
@@ -310,8 +368,19 @@ Four sources compete for the mesh response link in each cycle: the MC
 response input queue, the spine response input queue, the release of
 parked responses and the error-response queue. A round-robin arbiter in
 that order serves them, so that a source served in one cycle has the lowest
-priority in the next. A source is served only while the slice holds a mesh
-response credit.
+priority in the next. After reset the MC queue has the highest priority. A
+source is served only while the slice holds a mesh response credit. The
+slice clears the ``slice`` field of every flit that it sends on the mesh
+response link. At most one flit leaves on the link in each cycle.
+
+The head of the MC, spine or error-response queue competes for the mesh
+response link when it is unordered or when its entry may send. An ordered
+head whose entry may not send competes for the park port instead. The park
+port writes one response per cycle. A round-robin arbiter serves the MC,
+spine and error heads that must park, in that order after reset. A head is
+judged again in every cycle, from ``send_ok`` at the start of that cycle.
+Parking needs no credit, and every entry has its own place in the parking
+SRAM, so a head that must park is never refused for lack of room.
 
 5.3 Decode misses
 -----------------
@@ -321,7 +390,7 @@ response (opc 1, zero payload) and puts it into the error-response queue in
 P4. The error response of an ordered request carries its tag and passes
 through the tracker like any other ordered response, so it keeps its place
 in its ID's order. The error response of an unordered request goes straight
-to the arbiter.
+to the arbiter. Admission reserves the room for it (section 4.1).
 
 6 Configuration
 ===============
@@ -353,7 +422,10 @@ Address         Contents (data bits)
 ==============  ==========================================================
 
 Every register resets to zero unless the table gives another value. The
-active half of the target-list SRAM resets to half 0.
+active half of the target-list SRAM resets to half 0. The SRAM contents are
+not reset. The reset period of 137,500 ``clk_sns`` cycles is 1.0 ms, the
+reading interval that the chip's thermal control needs, and the reset
+timeout of 2,750 cycles is 20 us.
 
 6.2 Commit
 ----------
@@ -376,6 +448,10 @@ the new shadow half at the commit edge. After a commit the shadow half holds
 the previous table, which software must rewrite before the next commit.
 Shadow rules keep their values across a commit.
 
+A configuration write goes to the shadow half of the target-list SRAM and a
+lookup reads the active half. The two can use the SRAM's write and read
+ports in the same cycle, but they never meet on one entry.
+
 7 Sensor and readout
 ====================
 
@@ -384,7 +460,8 @@ Shadow rules keep their values across a commit.
 
 ``sad_thermal_sensor`` is the analog team's macro. Its views are written
 from these figures: 10 x 8 um, 0.5 mW, no cells within 2 um, no signals on
-M1 to M4 over it.
+M1 to M4 over it. Section 12.4 gives the drawn size. The following table
+gives its pins.
 
 ========  =========  =====================================================
 Pin       Direction  Timing
@@ -410,6 +487,11 @@ synchronizer (``sad_sync``), captures ``code`` on the rising edge of the
 synchronized ``done`` and presents it on ``sns_code[9:0]`` with a one-cycle
 ``sns_valid`` pulse.
 
+The capture edge comes two to four ``clk`` cycles (at most 3.6 ns) after
+``done`` rises, the fourth being a cycle of metastable settling. This is well
+inside the 50 ns for which ``code`` is held, so ``code`` is stable when it is
+captured.
+
 7.3 Readout
 -----------
 
@@ -433,16 +515,30 @@ by it, and the sequence number shows the gap.
 8.1 Clocks
 ----------
 
-===========  ===========================================  ========  ========
-Clock        Source                                       func      shift
-===========  ===========================================  ========  ========
-``clk``      cluster input port, bottom edge centre       909 ps    5 ns
-``clk_sns``  ``sad_clock_divider`` at the top, divide by 8  7.272 ns  5 ns
-sensor osc   inside ``sad_thermal_sensor``                async     unused
-===========  ===========================================  ========  ========
+The following table gives the clocks.
 
-In ``shift`` (``test_mode`` = 1) the divider's test mux selects ``clk``.
-Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+===========  ==============================================  ========  ========
+Clock        Source                                          func      shift
+===========  ==============================================  ========  ========
+``clk``      cluster input port, bottom edge centre          909 ps    5 ns
+``clk_sns``  ``sad_clock_divider`` at the top, divide by 8   7.272 ns  5 ns
+sensor osc   inside ``sad_thermal_sensor``                   async     unused
+===========  ==============================================  ========  ========
+
+``clk_sns`` rises with every eighth rising edge of ``clk``, and paths between
+the two clocks are timed as synchronous. In ``shift`` (``test_mode`` = 1) the
+divider's test mux selects ``clk``, so ``clk_sns`` has the period and phase of
+``clk``. Each slice receives ``clk`` and ``clk_sns`` as input ports on its inner
+edge. Its sensor ports ``sns_start``, ``sns_trim``, ``sns_code`` and ``sns_valid``
+are in the ``clk`` domain, and only the flops next to the macro run on
+``clk_sns``.
+
+The sensor's ``code`` and ``done`` are asynchronous to both clocks. ``done``
+enters ``clk`` through the first stage of ``sad_sync``. The paths from ``code``
+to its capture flops are constrained by a maximum delay of one ``clk``
+period instead of a clock relationship. ``code`` is valid when ``done`` rises,
+is captured at least two cycles later and is held for 50 ns (section 7.2),
+so one period leaves a cycle of margin.
 
 8.2 Reset
 ---------
@@ -450,7 +546,8 @@ Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
 ``rst_n`` is the reset of the core clock domain, which the cluster shares
 with every link partner (mesh stops, MCs, XC and RS agents). It is
 synchronized into ``clk`` at the top by ``sad_reset_sync`` and reaches each
-slice as a synchronous reset. Flops have no asynchronous reset.
+slice as a synchronous reset. Flops have no asynchronous reset, because no
+ASAP7 scan flop has one.
 
 * Reset lasts at least 16 core cycles.
 * Transfers in flight when reset is asserted are discarded on both sides.
@@ -468,17 +565,85 @@ slice as a synchronous reset. Flops have no asynchronous reset.
 * The sensor's oscillator has no reset and keeps running through a core
   reset. A ``done`` that follows a reset is ignored by the readout.
 
+The top distributes the synchronized reset to its own logic and to the four
+slices through registers of equal depth, so all of the cluster's logic
+leaves reset in the same cycle. Counting the first cycle out of reset as
+cycle 0, a receiver with 8 entries asserts its credit output in cycles 17
+to 24.
+
+The credit wait is longer than the skew so that no credit reaches a sender
+that is still in reset. A sender's counter is held at zero during reset,
+and a credit that arrives then is lost for good. In the worst case the
+receiver leaves reset 8 cycles before the sender, and its first credit
+arrives in the sender's cycle 17 - 8 = 9, after the sender has left reset.
+A sender that leaves reset first holds no credits and sends nothing until
+the receiver's credits arrive.
+
+Of the 16 reset cycles, the first clears the divider and the other 15 hold
+more than one full ``clk_sns`` period of 8 cycles, so every ``clk_sns`` flop
+sees at least one edge with reset asserted. ``sns_start`` is 0 during reset, so
+reset starts no conversion.
+
+A conversion that was running when reset was asserted completes while the
+sensor ignores the reset. Its ``done`` passes through the synchronizer,
+which has no reset. The interface's edge detector holds ``done`` as already
+seen during reset, so a ``done`` that rises during reset gives no
+``sns_valid``, even if it is still high when reset ends. A ``done`` that rises
+after reset gives a ``sns_valid``, which the readout takes only inside a
+measurement window (section 7.3). ``throttle`` is 0 from reset until the
+first measurement ends.
+
+After reset every rule is invalid, so every request is a decode miss until
+rules are written and committed.
+
 8.3 Modes and test
 ------------------
 
-Full scan uses SDFH flops, with four chains per slice (``scan_in[3:0]``,
-``scan_out[3:0]``) and two at the top. The cluster's ``scan_in[17:0]`` and
-``scan_out[17:0]`` carry chain 4k+i of the cluster to chain i of slice k, and
-chains 16 and 17 through the top's own flops. Clock gates are ICG cells
-behind ``sad_clock_gate``, with the test enable on ``scan_en``.
+The block has two modes, ``func`` and ``shift``, at the clocks of section 8.1.
+Full scan uses SDFH flops, swapped in by the project's scan script, with
+four chains per slice (``scan_in[3:0]``, ``scan_out[3:0]``) and two at the
+top. The cluster's ``scan_in[17:0]`` and ``scan_out[17:0]`` carry chain 4k+i of
+the cluster to chain i of slice k, and chains 16 and 17 through the top's
+own flops. Clock gates are ICG cells behind ``sad_clock_gate``, with the
+test enable on ``scan_en``.
+
+No chain ends on the first stage of a synchronizer. That flop samples an
+asynchronous input in capture, and the last flop of a chain drives a scan
+output without a further stage.
+
+8.4 Timing constraints
+----------------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty is
+27 ps for setup and 8 ps for hold on every clock. The sign-off and the flow
+use the SDCs in the following table.
+
+=====================  ==============  ================  ========================
+SDC                    ``test_mode``   ``scan_en``       Clocks
+=====================  ==============  ================  ========================
+sign-off ``func``      0               0                 909 ps and 7.272 ns
+sign-off ``shift``     1               free              5 ns, ``clk_sns`` = ``clk``
+flow                   free            free              both modes
+=====================  ==============  ================  ========================
+
+The ``shift`` SDC leaves ``scan_en`` free because OpenSTA passes no clock edge
+through an ICG whose test enable is held at 1. Flops behind a clock gate
+would then be unclocked and their scan paths never timed. With ``scan_en``
+free, clocks pass the ICGs and every shift path between gated flops is
+timed.
+
+The flow's SDC leaves both inputs free for the same reason, so that the
+flow repairs shift hold into and out of gated flops, which sign-off then
+times at FF.
 
 9 Latency
 =========
+
+A request that meets an empty ingress queue, room in every queue, credits on
+every link and no commit takes the cycles in the following table. The mesh
+and MC links pass between the cluster's side pins and the slice pins
+through port buffers only, so a cycle at the slice pins is the same cycle
+at the cluster pins.
 
 =======================================  ===================  ==========
 Route                                    From                 Cycles
@@ -487,3 +652,338 @@ Mesh request to MC request               cluster pins         5
 Mesh request to XC or RS request         cluster pins         6
 Rule match to SRAM address               P1 entry             2
 =======================================  ===================  ==========
+
+A request at the mesh request pins in cycle t is written into the ingress
+queue at the edge ending t and passes P1 to P4 in cycles t + 1 to t + 4. The
+egress register loads at the edge ending t + 4, so the request is at the MC
+or spine request pins in cycle t + 5. A spine request crosses the spine to
+its bottom station in that cycle and loads the station's output register
+at the edge ending t + 5, so it is at the cluster's XC or RS request pins in
+cycle t + 6. The rule match takes P1 and P2 and loads the SRAM read address
+at the edge ending P2. Both routes meet the 6-cycle limit, the spine route
+with no cycle to spare, which is why the spine has exactly one register on
+the request route. Contention at a bottom station adds the cycles that a
+flit waits in its queue for a grant.
+
+10 Spine
+========
+
+10.1 Bottom stations
+--------------------
+
+Each of the XC and RS request links has one bottom station in the strip
+below the lower row. It holds a 4-entry queue for each slice and, on the XC
+station only, the telemetry source. A rotating priority serves slices 0, 1,
+2 and 3 and then telemetry, in that order after reset, and a source served
+in one cycle has the lowest priority in the next. The station grants one
+flit per cycle, only while it holds a credit of its agent. The granted flit
+gets the slice number in bits 81:80 (0 for telemetry, whose ``telem`` bit
+marks it) and is registered at the cluster's pins.
+
+A flit that arrives from a slice whose queue is empty competes in the cycle
+it arrives. If it is granted, it goes straight to the output register and
+never occupies the queue, but its credit is returned as if an entry had
+freed. A flit that is not granted is written into the queue and competes
+from its head. A slice's spine request goes to the RS station when its
+``rs`` bit is 1 and to the XC station otherwise.
+
+10.2 Response routing
+---------------------
+
+The cluster's XC and RS response inputs each have an 8-entry queue at the
+bottom edge. The head of each queue is addressed to the slice in its bits
+17:16. For each slice, a round-robin arbiter chooses between the XC and
+the RS head addressed to it, XC first after reset, and sends the chosen
+response up the spine only while it holds that slice's spine response
+credit. Heads addressed to different slices leave in the same cycle. The
+queues are served in order, so a head that waits for its slice's credit
+holds back the responses behind it.
+
+A header flit with opc 2 at the head of the XC queue, and the data flit
+after a write header, go to the configuration decoder instead of a slice.
+
+10.3 Configuration decoder
+--------------------------
+
+``sad_cfg_decode`` takes one configuration flit per cycle. It drives the
+broadcast bus of section 6.1 to all four slices through the response and
+configuration stations, with the same number of registers to each slice,
+and sends nothing in the cycle after a commit. Writes to the readout
+registers (0x300 to 0x304) are done at the top.
+
+11 Port budgets
+===============
+
+11.1 Cluster
+------------
+
+The port budgets of both levels are counted from the mean clock arrival at
+the registers. The following table gives them for ``func``.
+
+=====================================  =================  ==================
+Ports                                  Input delay (ps)   Output delay (ps)
+=====================================  =================  ==================
+``msh*`` (mesh links)                  410                410
+``mc*`` (MC links)                     365                365
+``spn*`` (spine links), ``throttle``   500                500
+=====================================  =================  ==================
+
+Minimum (hold) delays are 0 on every port. In ``shift`` every port has 2.0 ns
+input and output delay on the tester side. Every port is driven by a
+``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. These hold at both levels.
+
+11.2 Slice
+----------
+
+The slice's budgets follow from the cluster's. The mesh and MC links pass
+between the cluster's side pins and the slice pins through port buffers
+only, across a side band of at most about 10 um, for which 50 ps is
+allowed. The spine-side budgets follow from the register-to-register split
+of the spine stations. The path from an upper slice's spine pins to its
+bottom station (150 to 270 um) is timed in one cycle, and the top's part of
+it is given 500 ps. The following table gives the slice budgets for
+``func``.
+
+=======================================================  ==========  ===========  =================================================
+Slice ports                                              Input (ps)  Output (ps)  Basis
+=======================================================  ==========  ===========  =================================================
+``msh_req_*``, ``msh_rsp_*``                             460         460          cluster 410 + 50 side band
+``mc_req_*``, ``mc_rsp_*``                               415         415          cluster 365 + 50 side band
+``spn_req_vld``, ``spn_req_flit``                        none        500          up to 270 um of spine, station mux and setup
+``spn_req_xc_crd``, ``spn_req_rs_crd``                   450         none         bottom station register and up to 270 um of spine
+``spn_rsp_vld``, ``spn_rsp_flit``                        350         none         response station register beside the slice
+``spn_rsp_crd``                                          none        450          credit counter of the response station
+``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  350         none         configuration station beside the slice
+``sns_start``, ``sns_trim``                              400         none         readout registers in the spine
+``sns_code``, ``sns_valid``                              none        450          readout registers in the spine
+``rst_n``                                                400         none         reset distribution register in the spine
+=======================================================  ==========  ===========  =================================================
+
+A spine request register in the slice thus has 909 - 27 - 500 = 382 ps to
+its pin, and the top has the remaining 500 ps for the wire, the station
+mux and the setup of the output register.
+
+12 Floorplan
+============
+
+12.1 Slice outline
+------------------
+
+The slice is a rectangle twice as tall as it is wide, at 53% utilization,
+with cells and macros counted against the outline. The first estimate is
+3,800 um2 of cells after scan and 463 um2 of macros (8.36 x 33.6 um for the
+target-list SRAM, 6.08 x 16.8 um for the parking SRAM and 10 x 8 um for the
+sensor). That is 4,263 / 0.53 = 8,043 um2, or 63.4 x 126.8 um at 2:1, which
+is rounded up to about 65 x 130 um. The first synthesis fixes the outline,
+which then joins the limits as a die-area goal.
+
+12.2 Slice division
+-------------------
+
+The slice is divided by area, not by path. In the left-column orientation
+its outer edge, with the mesh and MC links, is west and its inner edge,
+towards the spine, is east.
+
+* The rule bank (about 3,100 flops with the shadow copy) and its
+  comparators take the middle of the slice.
+* The request path takes about three quarters of the height (about 97 um).
+  The ingress sits at the mesh request pins on the outer edge. The egress
+  registers sit at the MC pins (outer edge) and the spine pins (inner
+  edge).
+* The target-list SRAM stands beside the rule bank with its pin edge
+  towards the P2 logic. The sensor sits at the SRAM's end away from its
+  pins, so that the keep-out and the M1 to M4 obstruction never cover the
+  SRAM's pin edge.
+* The response path takes the remaining quarter (about 33 um). The tracker
+  and the parking SRAM lie between the MC response pins on the outer edge
+  and the spine response pins on the inner edge.
+
+The first synthesis fixes the split.
+
+12.3 Cluster
+------------
+
+The cluster has two rows of two slices. The left column is R0 and the right
+column is mirrored about the vertical axis. The spine channel runs between
+the columns and holds the response and configuration stations, the
+configuration decoder, the readout and the clock divider. A strip below the
+lower row holds the bottom stations and spreads the bottom pins across the
+cluster's width. A side band of rows between each slice's outer edge and
+the cluster's side holds the port buffers. The channel between stacked
+slices is at most 10 um.
+
+The cluster's side pins of slice k lie on the side next to that slice. The
+bottom edge carries the spine links, ``throttle``, ``clk``, ``rst_n`` and the
+scan ports. The top's own logic (14,000 cells, about 2,100 um2 at the
+slice's cell density) fills the spine channel, the strip and the side
+bands, whose widths are set by the first synthesis of the top.
+
+The upper row lies between about 140 um (130 + 10) and 270 um above the
+strip. The path from an upper slice's spine pins to its bottom station is
+therefore about 150 to 270 um long, depending on where the pins sit on the
+inner edge and where the station sits in the strip.
+
+The clock enters at the bottom centre and its tree climbs the spine to each
+slice's ``clk`` pin on its inner edge, balanced against the slices' own
+insertion delay.
+
+12.4 Sensor macro
+-----------------
+
+The sensor macro is drawn 10.080 x 8.064 um. Its 10 x 8 um is rounded up so
+that the width is a multiple of the pitch of the vertical layers (M1 and M3
+at 36 nm, M5 at 48 nm, together 144 nm) and the height a multiple of the
+pitch of the horizontal layers (M2 at 36 nm, M4 at 48 nm, M6 at 64 nm,
+together 576 nm). Every pin then stays on its track when the macro is
+mirrored. The signal pins lie on M4 at one edge and the supply pins on M5.
+
+The macro has a placement keep-out of 2 um on every side and an M1 to M4
+routing obstruction over its body. It is placed so that at least one of
+the slice's M6 straps outside the reserved bands crosses its supply pins.
+The project writes its LEF, Liberty (SS, TT, FF) and Verilog model.
+
+12.5 Routing layers
+-------------------
+
+Slices route on M1 to M6 and the cluster on M1 to M7. M8 and M9 carry power
+only.
+
+One third of the M6 tracks over every slice is reserved for the die mesh as
+horizontal bands, in which neither level places metal. A 130 um slice has
+2,031 M6 tracks, of which 677 are reserved. The bands run the full width of
+the cluster at the same heights in both columns and at the same offsets
+from the slice's lower edge in both rows, because the die mesh must cross
+the side bands and the spine as well. The cluster blocks the bands on M6
+and keeps its pins and its M6 via stacks out of them.
+
+The 128-bit buses therefore stay short. The mesh request and MC request
+buses both end at the outer edge, and only the spine request crosses the
+slice, once, on M4 and the free M6 tracks.
+
+13 Power
+========
+
+13.1 Grid
+---------
+
+The slice's grid has M1 and M2 rails under M5 and M6 straps. Its supply
+pins are its M6 straps outside the reserved bands. The cluster's grid has
+M7, M8 and M9 straps and joins the slices' M6 straps from M7. Power enters
+at bumps on M9, which the IR analysis takes as its sources. A bump or an M8
+and M9 crossing is placed over each sensor site.
+
+13.2 Static IR drop
+-------------------
+
+The requirement of 3% static drop per rail is shared between the levels,
+since their drops add. The following table gives each level's share.
+
+=====================================  ========  ===============================================
+Where                                  Limit     Level and reference
+=====================================  ========  ===============================================
+any cell, cluster share                2.0%      cluster, from the bumps to the slices' M6 straps
+any cell, slice share                  1.0%      slice, from its M6 straps
+sensor supply pins, cluster share      0.7%      cluster, at the slice's M6 straps over the sensor
+sensor supply pins, slice share        0.3%      slice, from those straps to the sensor's pins
+=====================================  ========  ===============================================
+
+The sensor's limit is 1.0% in all. Two levels that each pass their general
+share could still give a sensor up to 3.0%, so the sensor's limit is split
+and checked at each level on its own. The analysis counts 3 mW for each
+SRAM and 0.5 mW for each sensor, which is 6.5 mW of macros per slice. The
+SRAM figure is an estimate.
+
+14 Threshold-voltage mix
+========================
+
+SLVT cells are at most 35% of the cells at each level. LVT is unrestricted.
+
+15 Verification
+===============
+
+15.1 Reference model
+--------------------
+
+A reference model, written as a SystemVerilog package that the testbench
+imports, predicts every outbound request and response from this
+specification: route and target fields (section 3), tags, the order of
+responses per ID, error responses, configuration and commit (section 6),
+and the telemetry packets. The testbench and the netlist simulations use
+the project's own models of both SRAMs, because the kit's simulation models
+do not match their Liberty and LEF ports.
+
+15.2 Testbench runs
+-------------------
+
+One self-checking testbench, written from this specification independently
+of the RTL, tests ``sad_cluster`` with the slices in place.
+Its link models reset with ``rst_n`` and return credits within the
+conditions of section 4.3. Each run is chosen with ``+test=NAME``. The
+following table gives the runs.
+
+==================  ===================================================================
+Run                 What it shows
+==================  ===================================================================
+``workload``        sustained traffic on all four slices inside section 4.3, checked
+                    against the model; prints both figures and gives the activity for
+                    power
+``ordering``        ordered responses returned out of order, a response arriving as its
+                    predecessor leaves, an allocation as the same ID's last entry frees,
+                    a slow ordered request followed by same-ID decode misses
+``commit``          commits under full-rate traffic that change every field of the rule
+                    being hit, writes to the shadow half beside lookups
+``xc_saturate``     all four slices saturating XC, with telemetry, giving equal shares
+                    and no starvation
+``tracker_full``    32 ordered requests outstanding, more than 32 ordered misses in a
+                    row, backpressure without loss
+``sensor``          readout period, timeout of a silent sensor, trip level, ``throttle``
+                    and telemetry packets
+``reset``           reset in mid-traffic with the partners, a ``done`` during and right
+                    after reset, credits back to full, an access in the first cycle
+                    after reset
+``reset_skew``      partners leaving reset up to 8 cycles before and after the cluster,
+                    with no credit lost
+``backpressure``    credits withheld on every outbound link, with nothing lost,
+                    duplicated or reordered
+``config_framing``  write headers followed by data flits that look like headers,
+                    commits followed at once by writes, ignored addresses
+``error_flood``     decode misses at full rate while mesh response credits are withheld,
+                    with no overflow of the error-response queue
+==================  ===================================================================
+
+15.3 Figures
+------------
+
+The ``workload`` run prints two figures. ``FIGURE slice_throughput_pct`` is
+the lowest slice's accepted requests per cycle over the measured window, in
+percent, and must be 100. ``FIGURE request_latency_cycles`` is the longest
+uncontended latency of a request from the cluster's mesh request pins to
+its MC, XC or RS request pins, and must be within the latency of section 9.
+
+15.4 Protocol models
+--------------------
+
+Two Murphi models check the tracker before its RTL, at the smallest size at
+which requests collide. The first models the ordering protocol as
+messages: allocation, responses from the MC, the spine and the slice's own
+decode misses, parking, release and freeing, with any message that a state
+does not expect treated as an error. The second models the tracker pipeline
+cycle by cycle with all its tables, including ``send_ok`` as state at the
+start of the cycle, one park per cycle and one mesh flit per cycle. Both
+check ownership of entries, data, order and deadlock.
+
+15.5 Sign-off and project scripts
+---------------------------------
+
+The sign-off command runs for ``sad_slice`` and ``sad_cluster``. The
+project's own scripts cover the following:
+
+* a scan shift simulation through every chain
+* a four-state reset simulation in Icarus, in which no control output is
+  unknown after reset
+* flat timing across both levels, the sensor's sampled interface included
+* the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers)
+* the Vt mix of section 14
+* the M6 reservation of section 12.5
+* each sensor's keep-out and supply drop (sections 12.4 and 13.2)
