@@ -6,7 +6,7 @@
 package sad_pkg;
 
   // Sizing
-  localparam int NUM_RULES      = 24;
+  localparam int NUM_RULES      = 18;
   localparam int RULE_IDX_W     = $clog2(NUM_RULES);
 
   // Link widths

@@ -229,10 +229,10 @@ module sad_response_path
                   | ({TAG_W{park_grant[PARK_SPN]}} & spn_tag)
                   | ({TAG_W{park_grant[PARK_ERR]}} & err_head_tag);
 
-  // The park port carries one opcode bit, so only opcodes 0 and 1 survive
-  // parking
-  assign park_error = (park_grant[PARK_MC]  && mc_flit[RS_OPC_MSB:RS_OPC_LSB]  == OPC_ERR)
-                   || (park_grant[PARK_SPN] && spn_flit[RS_OPC_MSB:RS_OPC_LSB] == OPC_ERR)
+  // The park port carries opcode bit 0 only, so a parked opcode 2 or 3
+  // leaves as 0 or 1
+  assign park_error = (park_grant[PARK_MC]  && mc_flit[RS_OPC_LSB])
+                   || (park_grant[PARK_SPN] && spn_flit[RS_OPC_LSB])
                    || park_grant[PARK_ERR];
 
   assign park_payload = ({PARK_W{park_grant[PARK_MC]}}  & mc_flit[RS_PAYLOAD_MSB:RS_PAYLOAD_LSB])
