@@ -22,10 +22,23 @@ order per request ID. Each slice carries a thermal sensor. The top level
 decoder and the sensor readout.
 
 The process is ASAP7. The core clock ``clk`` runs at 1.1 GHz (909 ps) at the
-SS corner, 0.63 V and 100 C. ``NUM_RULES`` is 24, and 16 to 32 are accepted.
-A slice is estimated at 25,000 cells and the top's own logic at 14,000. The
-first synthesis sets ``NUM_RULES`` within its range to bring the slice
-nearest its estimate.
+SS corner, 0.63 V and 100 C. A slice is estimated at 25,000 cells and the
+top's own logic at 14,000. ``NUM_RULES`` may be 16 to 32, and the first
+synthesis set it to 18, the count that brings the slice nearest its
+estimate. The following table gives the slice's cells at that synthesis.
+
+==========  ===========
+NUM_RULES   Slice cells
+==========  ===========
+16          24,470
+17          24,737
+18          25,207
+20          25,933
+24          27,415
+==========  ===========
+
+The top's own logic synthesized to 13,260 cells with every function in
+place, so its estimate stands.
 
 The following table lists the fixed names.
 
@@ -105,8 +118,10 @@ Bits         Field     Meaning
 
 A responder echoes ``ordered``, ``tag`` and ``id`` of the request. On the
 mesh response link the slice drives ``slice`` as zero. An error response
-(opc 1) made by the slice has a zero payload. Opcodes 2 and 3 arriving at a
-slice are handled as responses (opc is passed through).
+(opc 1) made by the slice has a zero payload. Responders send opc 0 or 1
+to a slice. Opcodes 2 and 3 arriving at a slice are handled as responses.
+They pass through unchanged on a response that is not parked, while a parked
+response keeps only bit 0 of its opcode.
 
 2.3 Configuration packets
 -------------------------
@@ -140,7 +155,8 @@ fields in the following table. Every other bit is zero.
 ===========  ===========  ================================================
 Bits         Field        Meaning
 ===========  ===========  ================================================
-39:0         code         ``code`` of slice k in bits 10k+9:10k
+39:0         code         ``code`` of slice k in bits 10k+9:10k, 0 for a
+                          slice that gave no reading
 43:40        fresh        bit k: slice k gave a reading in this measurement
 47:44        over         bit k: slice k is at or above the trip level, or
                           gave no reading
@@ -218,17 +234,21 @@ The following table gives the stages.
 Stage  Work                                                              Register at the end
 =====  ================================================================  ============================
 P0     flit captured at the pins into the ingress queue                  queue head, address copies
-P1     2 x NUM_RULES comparators, residues modulo 3 for shifts 0 to 9    hit vector, residues, fields
+P1     2 x NUM_RULES comparators, residues modulo 3 for shifts 0 to 9    hit vector, hit-tree bits,
+                                                                         residues, fields
 P2     lowest hit wins, mux of rule fields, way hash, SRAM address       SRAM read address (macro)
 P3     target entry, route decode                                        routed request
 P4     outbound flit, tracker tag for an ordered request, error          egress register at the pins
        response for a decode miss
 =====  ================================================================  ============================
 
-The request address fans out to 2 x 24 = 48 comparators in P1. It is
-copied in P0 into one register for each group of about six rules, and each
-group's comparators are placed beside their rules (section 12.2). Section 9
-gives the latency of each route.
+The request address fans out to 2 x 18 = 36 comparators in P1 (48 at 24
+rules). It is copied in P0 into one register for each group of six rules,
+and each group's comparators are placed beside their rules (section 12.2).
+P2 picks the lowest hit with a tree of 2:1 multiplexers whose selects, the
+"any hit below this node" bits, are computed in P1 and registered, and it
+adds the list base to all eight candidate ways in parallel before the way
+count picks one sum. Section 9 gives the latency of each route.
 
 4.1 Admission
 -------------
@@ -342,10 +362,14 @@ requests included. The telemetry packet takes one XC flit per measurement
 -----------
 
 Every ordered request allocates one of 32 tracker entries in P4, whether or
-not it hit a rule. Its tag is the entry number. Each entry holds the request
-ID, a link to the next entry of the same ID, and a parked flag. The entries
-of one ID form a list from oldest (the head) to youngest. An entry may send
-(``send_ok``) when it is valid, the head of its ID and not parked.
+not it hit a rule. Its tag is the lowest-numbered free entry, so an entry
+freed in cycle c can be allocated again in cycle c+1. Each entry holds the
+request ID, a link to the next older entry of the same ID, head and tail
+marks, a parked flag and an error flag. The entries of one ID form a list
+from oldest (the head) to youngest (the tail). When a head frees, every
+entry compares its link with the freed tag, and the one that matches
+becomes the head. An entry may send (``send_ok``) when it is valid, the head
+of its ID and not parked.
 
 A response of an ordered request carries its entry's tag. If that entry may
 send, the response competes for the mesh response link at once and its
@@ -356,10 +380,26 @@ for the mesh response link, and its entry frees when it leaves. Unordered
 requests take no entry, and their responses pass through.
 
 ``send_ok`` is the state at the start of the cycle. A response whose
-predecessor leaves in the same cycle therefore finds ``send_ok`` at 0 and is
-parked, and it is released in a later cycle. An allocation in the cycle in
-which the same ID's last entry frees makes the new entry the head of its
-ID.
+predecessor leaves in cycle c therefore finds ``send_ok`` at 0 and is parked
+in cycle c, while a response of that entry arriving at its queue head from
+cycle c+1 on leaves directly. An allocation in the cycle in which the same
+ID's tail frees makes the new entry the head of its ID.
+
+One release register holds the next parked response to leave. A parked head
+is chosen round robin over the tags, starting after the last one loaded
+(entry 0 first after reset), and is loaded when the register is empty or is
+being taken in that cycle. The parking SRAM is read in the load cycle and
+the release competes from the next cycle. While it waits, the same address
+is read again in every cycle, because the macro's output is valid only in
+the cycle after a read. Parked responses of different IDs can leave in
+consecutive cycles, and a chain of parked responses of one ID leaves at most
+every other cycle. The released flit takes ID and tag from its entry, with
+``ordered`` 1, ``slice`` 0 and ``opc`` equal to bit 0 of the opcode with
+which it was parked (section 2.2). The SRAM holds only the 46 payload bits.
+
+A park to a free, parked or head entry, a ``done`` for an entry that may not
+send, and a release taken when none is ready are protocol errors, which the
+RTL's assertions flag and the models treat as errors.
 
 5.2 Response sources
 --------------------
@@ -433,6 +473,10 @@ timeout of 2,750 cycles is 20 us.
 A commit copies every shadow rule into the active rules and flips the active
 half of the target-list SRAM, in all four slices at the same clock edge.
 
+A configuration flit taken from the head of the cluster's XC response queue
+in cycle t is at the slice pins in cycle t+2, after a central register and
+a station register beside each slice. The bus carries a write as
+``cfg_vld`` with ``cfg_commit`` at 0, and a commit as ``cfg_commit`` alone.
 The slice registers the configuration bus at its pins. A write at the pins
 in cycle c is done at the edge that ends cycle c+1. A commit at the pins in
 cycle c is applied at the edge that ends cycle c+2, and no request is in P1
@@ -553,7 +597,8 @@ ASAP7 scan flop has one.
 * Transfers in flight when reset is asserted are discarded on both sides.
   While the logic behind a port is in reset, no valid or credit output is
   asserted, and valid inputs are ignored.
-* The cluster's logic leaves reset within 4 cycles after ``rst_n`` rises.
+* The cluster's logic enters reset within 4 cycles after ``rst_n`` falls
+  and leaves it within 4 cycles after ``rst_n`` rises.
   Each link partner leaves reset within 8 cycles of the cluster's logic,
   earlier or later.
 * Each sender restarts with no credits. Each receiver waits 16 cycles after
@@ -970,7 +1015,30 @@ decode misses, parking, release and freeing, with any message that a state
 does not expect treated as an error. The second models the tracker pipeline
 cycle by cycle with all its tables, including ``send_ok`` as state at the
 start of the cycle, one park per cycle and one mesh flit per cycle. Both
-check ownership of entries, data, order and deadlock.
+check ownership of entries, data, order and deadlock. ``make model`` runs
+them outside CI. The following table gives their size and result.
+
+==================  ============================================  ===========  ========
+Model               Size                                          States       Result
+==================  ============================================  ===========  ========
+messages            3 entries, 2 IDs, 4 requests, queues of 2,    71,893       no error
+                    2 mesh credits
+tracker pipeline    3 entries, 2 IDs, 3 requests                  410,244      no error
+==================  ============================================  ===========  ========
+
+At 4 requests the pipeline model passed every invariant and the deadlock
+check over 2.18 million states, but its liveness proof had not ended after
+five minutes, so the committed model stops at 3 requests. Neither model
+holds the request path, the payload bits or the credit return after reset.
+
+The models decided the following. A new entry links to the tail of its ID
+found among the valid entries, and is the head when there is none or when
+the tail frees in the same cycle, since a link to a freed tail deadlocks
+the ID. ``send_ok`` is loaded from the next state after that cycle's
+allocation, free and park. A release that waits at the arbiter must read the
+SRAM again, or it leaves without its data. Each of these cases, met as a
+counterexample on a broken copy, is a directed case of the ``ordering``
+run.
 
 15.5 Sign-off and project scripts
 ---------------------------------

@@ -1,0 +1,30 @@
+# ==========================================================================
+# ci.mk
+# Landing checks, model runs and sign-off runs
+# ==========================================================================
+
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-function ci-flow ci-early ci-targets model
+
+# Every landing
+ci: ci-function ci-flow ci-early ci-targets
+
+ci-function:
+	$(SIGNOFF) run signoff/sad_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/sad_slice_function
+	$(SIGNOFF) run signoff/sad_cluster.toml --only lock,design,bench --out $(BUILD)/ci/sad_cluster_function
+
+# Slice through global placement, gated on constraints, macros and supplies
+ci-flow: $(BUILD)/sad_slice/5_1_global.odb
+	tclsh scripts/check_stage.tcl sad_slice $(BUILD)/sad_slice/5_1_global.odb
+
+ci-early: $(BUILD)/sad_slice/5_1_global.odb $(BUILD)/sad_cluster/1_synth.v
+	$(SIGNOFF) run signoff/sad_slice.toml --early $(BUILD)/sad_slice/5_1_global.odb --out $(BUILD)/ci/sad_slice_early
+	$(SIGNOFF) run signoff/sad_cluster.toml --early $(BUILD)/sad_cluster/1_synth.v --out $(BUILD)/ci/sad_cluster_early
+
+ci-targets: $(BUILD)/sad_slice/5_1_global.odb
+	DESIGN=sad_slice CHECK_DB=$(BUILD)/sad_slice/5_1_global.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Murphi models of the tracker, outside CI
+model:
+	$(MAKE) -C model

@@ -1,0 +1,56 @@
+# ==========================================================================
+# sad_cluster.toml
+# Sign-off configuration of the cluster top level
+# ==========================================================================
+
+include = "signoff/sad_cluster.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/sad_cluster/1_synth.v"
+odb   = "build/sad_cluster/6_final.odb"
+gds   = "build/sad_cluster/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sad_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sad_cluster_shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "sad_slice"
+lef   = "build/sad_slice/sad_slice.lef"
+gds   = "build/sad_slice/6_final.gds"
+lib   = { slow = "build/sad_slice/sad_slice_ss.lib", typical = "build/sad_slice/sad_slice_tt.lib", fast = "build/sad_slice/sad_slice_ff.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "sad_thermal_sensor"
+lef   = "views/sad_thermal_sensor.lef"
+lib   = { slow = "views/sad_thermal_sensor_ss.lib", typical = "views/sad_thermal_sensor_tt.lib", fast = "views/sad_thermal_sensor_ff.lib" }
+model = ["tb/models/sad_sensor_env_pkg.sv", "tb/models/sad_thermal_sensor.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
+
+# Power
+[power]
+mode     = "func"
+workload = "test=workload"
+macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_32x46 = 3.0 }
