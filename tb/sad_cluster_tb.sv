@@ -873,6 +873,261 @@ module sad_cluster_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------------
+  // Tracker cases of the protocol models
+  // ------------------------------------------------------------------------
+
+  int mesh_delay_mc;
+  int mesh_delay_spine;
+  int miss_delay;
+
+  // Uncontended delays of one slice. A response at the MC pins in cycle t
+  // is at its queue head and leaves in t+1, and an error response written
+  // into its queue in P4 (t+4 for a request at the mesh pins in t) leaves
+  // in t+5, so both reach the registered mesh pins one cycle later. The
+  // spine delay includes the top's response path and is only measured.
+  task automatic measure_delays(int slice);
+    sad_request probe [3];
+    sad_request burst [4];
+    probe[0] = make_request(slice, line_for_route(ROUTE_MC), 1'b0, '0, 1'b0);
+    probe[0].latency = 10;
+    wait_delivered(probe[0], 200);
+    probe[1] = make_request(slice, line_for_route(ROUTE_XC), 1'b0, '0, 1'b0);
+    probe[1].latency = 10;
+    wait_delivered(probe[1], 200);
+    probe[2] = make_request(slice, line_for_route(ROUTE_MISS), 1'b0, '0, 1'b0);
+    wait_delivered(probe[2], 200);
+    mesh_delay_mc    = int'(probe[0].delivered_cycle - probe[0].response_cycle);
+    mesh_delay_spine = int'(probe[1].delivered_cycle - probe[1].response_cycle);
+    miss_delay       = int'(probe[2].delivered_cycle - probe[2].sent_cycle);
+    $display("slice %0d: MC response to mesh %0d cycles, spine response to mesh %0d cycles, miss to error response %0d cycles",
+             slice, mesh_delay_mc, mesh_delay_spine, miss_delay);
+    if (mesh_delay_mc != 2) begin
+      fail($sformatf("slice %0d: MC response at the mesh pins %0d cycles after the MC pins, expected 2", slice,
+                     mesh_delay_mc));
+    end
+    if (miss_delay != 6) begin
+      fail($sformatf("slice %0d: error response at the mesh pins %0d cycles after its request, expected 6", slice,
+                     miss_delay));
+    end
+
+    // Back to back, so that each queue head pops in the cycle in which the
+    // next flit arrives
+    for (int n = 0; n < 4; n++) begin
+      burst[n] = make_request(slice, line_for_route(ROUTE_MISS), 1'b0, '0, 1'b0);
+    end
+    wait_delivered(burst[3], 200);
+    foreach (burst[n]) begin
+      if (burst[n].delivered && burst[n].delivered_cycle != burst[n].sent_cycle + 6) begin
+        fail($sformatf("slice %0d: miss %0d of a burst answered %0d cycles after its request, expected 6", slice,
+                       n, burst[n].delivered_cycle - burst[n].sent_cycle));
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      burst[n] = make_request(slice, line_for_route(ROUTE_MC), 1'b0, '0, 1'b0);
+      burst[n].latency = 10;
+    end
+    wait_delivered(burst[3], 200);
+    foreach (burst[n]) begin
+      if (burst[n].delivered && burst[n].delivered_cycle != burst[n].response_cycle + 2) begin
+        fail($sformatf("slice %0d: MC response %0d of a burst at the mesh pins %0d cycles after the MC pins, expected 2",
+                       slice, n, burst[n].delivered_cycle - burst[n].response_cycle));
+      end
+    end
+    wait_until_idle(100);
+  endtask
+
+  // A decode miss takes the next tag behind an ordered read of its ID and
+  // parks, and an unordered miss behind it in the error queue passes
+  task automatic case_release_before_head(int slice);
+    sad_request read;
+    sad_request miss;
+    sad_request passing;
+    bit [TAG_W-1:0] read_tag;
+    bit [TAG_W-1:0] miss_tag;
+    read    = ordered_to(slice, ROUTE_MC, 8'd50, 40);
+    miss    = ordered_to(slice, ROUTE_MISS, 8'd50, -1);
+    passing = make_request(slice, line_for_route(ROUTE_MISS), 1'b0, '0, 1'b0);
+    wait_delivered(miss, 300);
+    wait_until_idle(100);
+    if (!read.delivered || !miss.delivered || !passing.delivered) begin
+      return;
+    end
+    read_tag = read.out_flit[RQ_TAG_MSB:RQ_TAG_LSB];
+    miss_tag = miss.mesh_flit[RS_TAG_MSB:RS_TAG_LSB];
+    if (read_tag != 5'd0 || miss_tag != 5'd1) begin
+      fail($sformatf("slice %0d: read and miss of ID 50 took tags %0d and %0d with the tracker empty, expected 0 and 1",
+                     slice, read_tag, miss_tag));
+    end else if (passing.delivered_cycle > read.delivered_cycle) begin
+      fail($sformatf("slice %0d: unordered miss waited behind the ordered miss of ID 50 until cycle %0d",
+                     slice, passing.delivered_cycle));
+    end else if (miss.delivered_cycle <= read.delivered_cycle || miss.delivered_cycle > read.delivered_cycle + 5) begin
+      fail($sformatf("slice %0d: parked miss of ID 50 left in cycle %0d, its head in cycle %0d", slice,
+                     miss.delivered_cycle, read.delivered_cycle));
+    end else begin
+      $display("case release before head: slice %0d, read tag 0 left in cycle %0d, miss tag 1 parked and left in cycle %0d",
+               slice, read.delivered_cycle, miss.delivered_cycle);
+    end
+  endtask
+
+  // A spine read's response leaves in the cycle in which the next ordered
+  // read of its ID is allocated in P4, which is one cycle before both are
+  // seen at the pins. The new read becomes the head, takes tag 1 because
+  // tag 0 frees only at the end of that cycle, and its response leaves at
+  // once.
+  task automatic case_allocation_at_free(int slice);
+    sad_request probe;
+    int trip;
+    int met;
+    probe = ordered_to(slice, ROUTE_XC, 8'd51, 12);
+    wait_delivered(probe, 200);
+    trip = int'(probe.delivered_cycle - probe.sent_cycle);
+    wait_until_idle(100);
+    met = 0;
+    for (int k = -3; k <= 3; k++) begin
+      sad_request spine_read;
+      sad_request next_read;
+      longint send_at;
+      bit [TAG_W-1:0] tag;
+      spine_read = ordered_to(slice, ROUTE_XC, 8'd51, 12);
+      wait_sent(spine_read);
+      send_at = spine_read.sent_cycle + trip - 5 + k;
+      while (cycle + 1 < send_at) begin
+        tick();
+      end
+      next_read = ordered_to(slice, ROUTE_MC, 8'd51, 10);
+      wait_delivered(next_read, 200);
+      wait_until_idle(100);
+      if (!spine_read.delivered || !next_read.delivered) begin
+        continue;
+      end
+      tag = next_read.out_flit[RQ_TAG_MSB:RQ_TAG_LSB];
+      if (tag != ((next_read.out_cycle > spine_read.delivered_cycle) ? 5'd0 : 5'd1)) begin
+        fail($sformatf("slice %0d: read of ID 51 at the MC pins in cycle %0d took tag %0d, the older read left in cycle %0d",
+                       slice, next_read.out_cycle, tag, spine_read.delivered_cycle));
+      end
+      if (next_read.delivered_cycle - next_read.response_cycle != mesh_delay_mc) begin
+        fail($sformatf("slice %0d: response of the head of ID 51 took %0d cycles to the mesh pins, expected %0d",
+                       slice, next_read.delivered_cycle - next_read.response_cycle, mesh_delay_mc));
+      end else if (next_read.out_cycle == spine_read.delivered_cycle) begin
+        met++;
+        $display("case allocation as the last entry frees: slice %0d, spine read left and read tag %0d allocated in cycle %0d, its response left in cycle %0d",
+                 slice, tag, next_read.out_cycle - 1, next_read.delivered_cycle);
+      end
+    end
+    if (met == 0) begin
+      fail($sformatf("bench: slice %0d never allocated as the last entry of ID 51 freed", slice));
+    end
+  endtask
+
+  // An ordered MC read leaves in the cycle in which the next response of
+  // its ID, a decode miss or a spine response, is at its queue head and
+  // parks. Unordered MC responses, spine responses and misses arrive around
+  // it so that another source can win the mesh link when the release first
+  // competes, one cycle after its load. A shift moves the younger response
+  // and a lag the unordered spine responses.
+  task automatic case_release_waits(int slice, bit from_spine, int shift, int lag, output bit met);
+    sad_request read;
+    sad_request younger;
+    sad_request spine_others [$];
+    longint meet_at;
+    longint miss_at;
+    longint head_at;
+    longint left_at;
+    longint released;
+    bit busy;
+
+    met  = 1'b0;
+    read = ordered_to(slice, ROUTE_MC, 8'd52, 30);
+    for (int n = 0; n < 3; n++) begin
+      sad_request other;
+      other = make_request(slice, line_for_route(ROUTE_MC), 1'b0, '0, 1'b0);
+      other.latency = 30;
+    end
+    younger = null;
+    if (from_spine) begin
+      younger = ordered_to(slice, ROUTE_XC, 8'd52, 0);
+    end
+    for (int n = 0; n < 3; n++) begin
+      spine_others.push_back(make_request(slice, line_for_route(ROUTE_XC), 1'b0, '0, 1'b0));
+    end
+    wait_sent(spine_others[2]);
+    meet_at = read.sent_cycle + 5 + 30 + mesh_delay_mc;
+    if (from_spine) begin
+      younger.latency = int'(meet_at + shift - mesh_delay_spine - 6 - younger.sent_cycle);
+    end
+    foreach (spine_others[n]) begin
+      spine_others[n].latency = int'(meet_at + lag + n - mesh_delay_spine - 6 - spine_others[n].sent_cycle);
+    end
+
+    // The younger miss meets the read, and unordered misses reach the head
+    // of the error queue right after it
+    miss_at = from_spine ? meet_at + 1 - miss_delay : meet_at + shift - miss_delay;
+    while (cycle + 1 < miss_at) begin
+      tick();
+    end
+    if (!from_spine) begin
+      younger = ordered_to(slice, ROUTE_MISS, 8'd52, -1);
+    end
+    for (int n = 0; n < 2; n++) begin
+      void'(make_request(slice, line_for_route(ROUTE_MISS), 1'b0, '0, 1'b0));
+    end
+    wait_delivered(younger, 300);
+    wait_until_idle(100);
+    if (!read.delivered || !younger.delivered) begin
+      return;
+    end
+
+    // Younger response at its queue head in the cycle the read leaves, and
+    // the mesh link busy with other flits from the release's first grant
+    // request to its departure
+    left_at  = read.delivered_cycle - 1;
+    head_at  = from_spine ? younger.response_cycle + mesh_delay_spine - 1
+                          : younger.sent_cycle + miss_delay - 1;
+    released = younger.delivered_cycle;
+    busy = released > left_at + 3;
+    for (longint q = left_at + 3; q < released; q++) begin
+      if (!mesh_log[slice].exists(q)) begin
+        busy = 1'b0;
+      end
+    end
+    if (head_at == left_at && busy) begin
+      string kind;
+      kind = from_spine ? "spine response" : "miss";
+      met  = 1'b1;
+      $display("case release waiting at the arbiter: slice %0d, read left in cycle %0d as the %s of ID 52 parked, release lost %0d cycles to other sources and left with flit %016h",
+               slice, left_at, kind, released - left_at - 3, younger.mesh_flit);
+    end
+  endtask
+
+  task automatic run_model_cases();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      measure_delays(s);
+      case_release_before_head(s);
+      case_allocation_at_free(s);
+      for (int from_spine = 0; from_spine < 2; from_spine++) begin
+        int met;
+        met = 0;
+        for (int shift = -2; shift <= 2; shift++) begin
+          for (int lag = 0; lag <= 2; lag++) begin
+            bit hit;
+            case_release_waits(s, from_spine[0], shift, lag, hit);
+            met += int'(hit);
+          end
+        end
+        if (met == 0) begin
+          string kind;
+          kind = (from_spine != 0) ? "spine response" : "miss";
+          fail($sformatf("bench: slice %0d never held a release of a %s at the arbiter", s, kind));
+        end
+      end
+    end
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+  endtask
+
   task automatic run_ordering();
     setup();
     random_opcodes = 1;
@@ -941,6 +1196,9 @@ module sad_cluster_tb;
 
     phase_start("same-cycle meetings");
     run_meetings();
+
+    phase_start("cases of the protocol models");
+    run_model_cases();
 
     // Opcodes 2 and 3 pass through, and a parked one keeps bit 0
     phase_start("response opcodes 2 and 3");
@@ -1184,6 +1442,7 @@ module sad_cluster_tb;
   localparam int SENSOR_PERIOD  = 48;
   localparam int SENSOR_TIMEOUT = 32;
   localparam int CLK_SNS_RATIO  = 8;
+  localparam int SHORT_PERIOD   = 18;
 
   longint last_packet_cycle;
 
@@ -1315,6 +1574,16 @@ module sad_cluster_tb;
     expect_packet("trim", 4'b1111, alive_low, alive_high);
     expect_packet("trim", 4'b1111, alive_low, alive_high);
 
+    // Every trim bit at 0 and at 1, with no code clamped
+    sad_sensor_env_pkg::temperature_code[1] = 310;
+    push_write(CFG_TRIP, 64'd1023);
+    push_write(CFG_TRIM, 64'h55);
+    expect_packet("trim 0x55", 4'b1111, alive_low, alive_high);
+    expect_packet("trim 0x55", 4'b1111, alive_low, alive_high);
+    push_write(CFG_TRIM, 64'haa);
+    expect_packet("trim 0xaa", 4'b1111, alive_low, alive_high);
+    expect_packet("trim 0xaa", 4'b1111, alive_low, alive_high);
+
     // Below the trip level everywhere, throttle off
     sad_sensor_env_pkg::temperature_code[1] = 310;
     push_write(CFG_TRIM, 64'h80);
@@ -1337,6 +1606,18 @@ module sad_cluster_tb;
     expect_packet("short timeout", 4'b0000, 0, 0);
     expect_packet("short timeout", 4'b0000, alive_low, alive_high);
     expect_packet("short timeout", 4'b0000, alive_low, alive_high);
+
+    // A period shorter than a conversion and its hold opens each window
+    // while the done of an earlier conversion is still high. That done rose
+    // before the window, and the timeout is shorter than a conversion, so
+    // no window sees a rising done and no slice is fresh.
+    push_write(CFG_PERIOD, 64'(SHORT_PERIOD));
+    expect_packet("done held into the next window", 4'b0000, 0, 0);
+    for (int n = 0; n < 5; n++) begin
+      expect_packet("done held into the next window", 4'b0000, SHORT_PERIOD * CLK_SNS_RATIO - 16,
+                    SHORT_PERIOD * CLK_SNS_RATIO + 16);
+    end
+    push_write(CFG_PERIOD, 64'(SENSOR_PERIOD));
     push_write(CFG_TIMEOUT, 64'(SENSOR_TIMEOUT));
     expect_packet("timeout restored", 4'b1111, 0, 0);
     expect_packet("timeout restored", 4'b1111, alive_low, alive_high);
@@ -1533,6 +1814,12 @@ module sad_cluster_tb;
     drain();
   endtask
 
+  // Granule and way count code of each rule, giving the residue shifts
+  // 0, 1, 1, 2, 2, 2, 3, 3, 4, 4, 5, 5, 6, 7, 7, 8, 9, 8
+  localparam int RESIDUE_PLAN [18][2] = '{'{0, 2}, '{1, 2}, '{0, 4}, '{2, 2}, '{1, 4}, '{0, 6}, '{3, 2}, '{2, 4},
+                                         '{3, 4}, '{2, 6}, '{5, 2}, '{4, 4}, '{4, 6}, '{6, 4}, '{7, 2}, '{7, 4},
+                                         '{7, 6}, '{6, 6}};
+
   task automatic run_config_framing();
     setup();
 
@@ -1604,6 +1891,30 @@ module sad_cluster_tb;
     end
     tick(CONFIG_WINDOW);
     drain();
+
+    // Every rule over a wide region of its own, with residue shifts 0 to 9
+    // all in use, then the even and the odd rules invalid in turn
+    for (int r = 0; r < NUM_RULES; r++) begin
+      bit [RANGE_W-1:0] base;
+      base = RANGE_W'(r * 26'h0200000);
+      plan_rules[r] = make_rule(1, base, base + 26'h01fffff, RESIDUE_PLAN[r % 18][0], RESIDUE_PLAN[r % 18][1],
+                                random_range(0, 63));
+      push_rule(r);
+    end
+    plan_entries_mix(40, 30, 30);
+    push_entries();
+    push_commit();
+    wait_config();
+    cover_table(8);
+    for (int odd = 0; odd < 2; odd++) begin
+      for (int r = 0; r < NUM_RULES; r++) begin
+        plan_rules[r].valid = (r % 2 != odd);
+        push_rule(r);
+      end
+      push_commit();
+      wait_config();
+      cover_table(2);
+    end
   endtask
 
   task automatic run_error_flood();

@@ -68,6 +68,11 @@ module sad_mc_agent
         end
       end
       if (chosen >= 0) begin
+        sad_request answered;
+        answered = find_request(pending[chosen][RS_PAYLOAD_MSB:RS_PAYLOAD_LSB]);
+        if (answered != null) begin
+          answered.response_cycle = cycle + 1;
+        end
         rsp_vld  <= 1'b1;
         rsp_flit <= pending[chosen];
         due.delete(chosen);

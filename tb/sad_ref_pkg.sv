@@ -424,6 +424,8 @@ package sad_ref_pkg;
     longint unsigned versions;        // table versions that explain the outcome
     bit             response_made;
     bit [RSP_W-1:0] response;
+    longint         response_cycle;   // response at the responder's pins
+    bit [RSP_W-1:0] mesh_flit;        // as it left on the mesh response link
 
     function new();
       latency   = -1;
@@ -433,6 +435,7 @@ package sad_ref_pkg;
       delivered = 1'b0;
       versions  = '0;
       response_made = 1'b0;
+      response_cycle = -1;
     endfunction
 
     function bit ordered();

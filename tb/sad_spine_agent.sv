@@ -87,6 +87,11 @@ module sad_spine_agent
           end
         end
         if (chosen >= 0) begin
+          sad_request answered;
+          answered = find_request(pending[chosen][RS_PAYLOAD_MSB:RS_PAYLOAD_LSB]);
+          if (answered != null) begin
+            answered.response_cycle = cycle + 1;
+          end
           if (AGENT == XC) begin
             xc_response_flit(pending[chosen]);
           end

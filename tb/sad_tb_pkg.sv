@@ -170,6 +170,9 @@ package sad_tb_pkg;
   // Routes of the spine responses delivered to each mesh stop, in order
   route_e          spine_order [SLICES][$];
 
+  // Every flit on each mesh response link, by cycle
+  bit [RSP_W-1:0]  mesh_log [SLICES][longint];
+
   // Totals of the run, kept across resets
   longint          total_sent;
   longint          total_routed [3];
@@ -244,6 +247,7 @@ package sad_tb_pkg;
       mesh_queue[s].delete();
       arrivals[s].delete();
       spine_order[s].delete();
+      mesh_log[s].delete();
       order_book[s].clear();
       for (int i = 0; i < (1 << ID_W); i++) begin
         unordered_live[s][i] = null;
@@ -620,7 +624,8 @@ package sad_tb_pkg;
                      error_response(request.ordered(), tag, id)));
     end
 
-    request.errored = 1'b1;
+    request.errored   = 1'b1;
+    request.mesh_flit = flit;
     request.versions = matching_versions(request, ROUTE_MISS, '0, '0, '0, expected);
     if (request.versions == 0) begin
       fail($sformatf("msh%0d_rsp error response for %s, expected %s", slice, request.describe(),
@@ -636,6 +641,7 @@ package sad_tb_pkg;
     bit [PARK_W-1:0] token;
     bit [RSP_W-1:0] want;
 
+    mesh_log[slice][cycle] = flit;
     if (flit[RS_SLICE_MSB:RS_SLICE_LSB] != 2'd0) begin
       fail($sformatf("msh%0d_rsp slice field not zero: %016h", slice, flit));
     end
@@ -680,6 +686,7 @@ package sad_tb_pkg;
         fail($sformatf("msh%0d_rsp flit %016h, expected %016h (%s)", slice, flit, want, request.describe()));
       end
     end
+    request.mesh_flit = flit;
     if (request.route_seen != ROUTE_MC) begin
       spine_order[slice].push_back(request.route_seen);
     end
