@@ -540,8 +540,12 @@ captured.
 -----------
 
 ``sad_sensor_readout`` starts all four sensors once per programmed period
-while enabled. It holds ``sns_start`` at 1 for exactly one ``clk_sns`` period
-and then waits for each slice's ``sns_valid`` until the programmed timeout. A
+while enabled, the first time one full period after reset. A period of 0
+acts as 1, and a write of the period restarts its count. ``sns_start``
+changes one ``clk`` cycle after a rising edge of ``clk_sns`` and is held at 1
+for exactly one ``clk_sns`` period (8 ``clk`` cycles), so each slice's
+``clk_sns`` flop samples it exactly once, with 7 cycles of setup and 1 of
+hold. The readout then waits for each slice's ``sns_valid`` until the programmed timeout. A
 slice that gives no reading in time is marked as not fresh. A ``sns_valid``
 outside this window is ignored, so the readout ignores a ``done`` that it did
 not start.
@@ -696,6 +700,9 @@ Route                                    From                 Cycles
 Mesh request to MC request               cluster pins         5
 Mesh request to XC or RS request         cluster pins         6
 Rule match to SRAM address               P1 entry             2
+Mesh request to its error response       cluster pins         6
+MC response to mesh response             cluster pins         2
+XC or RS response to mesh response       cluster pins         4
 =======================================  ===================  ==========
 
 A request at the mesh request pins in cycle t is written into the ingress

@@ -7,8 +7,20 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-targets model
 
-# Every landing
-ci: ci-function ci-flow ci-early ci-targets
+# Every landing: each step runs, and the last line counts them
+CI_STEPS := ci-function ci-flow ci-early ci-targets
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function:
 	$(SIGNOFF) run signoff/sad_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/sad_slice_function

@@ -54,7 +54,7 @@ module sad_tracker
   logic             release_error;
 
   // ========================================================================
-  // Priority helpers
+  // Priority functions
   // ========================================================================
 
   // Prefix OR in log steps keeps the encoders at five levels

@@ -13,7 +13,8 @@ file mkdir build/checks
 set log build/checks/${design}_stage.log
 
 # The database script prints CHECK lines. OpenSTA prints a warning, with
-# the SDC file and line, for every constraint whose objects it cannot find.
+# the SDC file and line, for every constraint whose objects it cannot find
+# or that it ignores.
 set status [catch {
     exec env DESIGN=$design CHECK_DB=$database \
         openroad -exit -no_init -threads 4 scripts/check_stage_db.tcl >& $log
@@ -30,10 +31,8 @@ foreach line $lines {
         lappend failures $line
     } elseif {[regexp {^CHECK END} $line]} {
         set finished 1
-    } elseif {[regexp {\[(WARNING|ERROR) STA-[0-9]+\].*(\.sdc|not found|no valid objects)} $line]} {
+    } elseif {[regexp {\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid|ignored|unknown)} $line]} {
         lappend failures "constraint: $line"
-    } elseif {[regexp {^Warning: There (is|are) [0-9]+ } $line]} {
-        lappend failures "check_setup: $line"
     } elseif {[regexp {^\[ERROR} $line]} {
         lappend failures "tool: $line"
     }

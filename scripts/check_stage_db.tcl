@@ -14,8 +14,36 @@ set grid  [[ord::get_db_tech] getManufacturingGrid]
 # Constraints
 # --------------------------------------------------------------------------
 
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks \
     -loops -multiple_clock
+set setup_report [sta::redirect_string_end]
+
+# An endpoint that only an asynchronous source reaches has no clocked check,
+# so check_setup lists it, yet a set_max_delay bounds it
+set section ""
+foreach line [split $setup_report "\n"] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb what]} {
+        set section $what
+        continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set bounded 0
+    if {[string match "unconstrained endpoint*" $section]} {
+        foreach path_end [find_timing_paths -to [get_pins $name] -path_delay max] {
+            if {[$path_end is_path_delay]} {
+                set bounded 1
+            }
+        }
+    }
+    if {$bounded} {
+        puts "note: $name is bounded by a set_max_delay only"
+    } else {
+        puts "CHECK FAIL $section: $name"
+    }
+}
 
 # --------------------------------------------------------------------------
 # Macros: placed, inside the die, on the grid, apart

@@ -42,6 +42,17 @@ lef   = "views/sad_thermal_sensor.lef"
 lib   = { slow = "views/sad_thermal_sensor_ss.lib", typical = "views/sad_thermal_sensor_tt.lib", fast = "views/sad_thermal_sensor_ff.lib" }
 model = ["tb/models/sad_sensor_env_pkg.sv", "tb/models/sad_thermal_sensor.sv"]
 
+# Scan ports in func mode, where scan_en holds the scan path off
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -454,7 +454,7 @@ module sad_cluster_tb;
   endfunction
 
   // ------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
   // ------------------------------------------------------------------------
 
   function automatic void phase_start(string name);

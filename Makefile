@@ -1,0 +1,28 @@
+# ==========================================================================
+# Makefile
+# Mendoza-SAD implementation flow by level
+# ==========================================================================
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+BUILD    := build
+
+.PHONY: all slice cluster clean-slice clean-cluster FORCE
+all: slice cluster
+
+include mk/stamps.mk
+include mk/flow.mk
+include mk/sim.mk
+include mk/ci.mk
+
+# Slice through placement, then its views for the cluster
+slice: $(BUILD)/sad_slice/5_2_placed.png $(SLICE_VIEWS)
+
+# Cluster through placement
+cluster: $(BUILD)/sad_cluster/5_2_placed.png
+
+clean-slice:
+	rm -rf $(BUILD)/sad_slice $(BUILD)/stamps/$(BUILD)/sad_slice
+
+clean-cluster:
+	rm -rf $(BUILD)/sad_cluster $(BUILD)/stamps/$(BUILD)/sad_cluster

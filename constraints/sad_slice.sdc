@@ -1,0 +1,21 @@
+# ==========================================================================
+# sad_slice.sdc
+# Slice constraints for placement and repair
+# ==========================================================================
+
+source constraints/sad_slice_clocks.sdc
+source constraints/sad_slice_boundary.sdc
+source constraints/sad_slice_budgets.sdc
+
+# Test controls, left free so that shift paths through the clock gates are
+# timed and repaired
+set_input_delay {*}$outside -max 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+
+# The test controls change only with the tester's 5 ns shift clock, so their
+# fan-out trees get five cycles of the capturing clock for setup. Both
+# multipliers count capture cycles, so hold stays at the launch edge.
+set_multicycle_path 5 -setup -end -from [get_ports scan_en]
+set_multicycle_path 4 -hold  -end -from [get_ports scan_en]
+
+source constraints/sad_slice_sensor.sdc

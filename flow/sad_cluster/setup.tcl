@@ -1,0 +1,93 @@
+# ==========================================================================
+# setup.tcl
+# Cluster sizes, layers and libraries
+# ==========================================================================
+
+set design   sad_cluster
+set flow_sdc constraints/sad_cluster.sdc
+
+# --------------------------------------------------------------------------
+# RTL and macros
+# --------------------------------------------------------------------------
+
+set rtl_files [lsort [glob rtl/*.sv]]
+set synth_blackboxes   {sad_slice}
+set synth_keep_modules {sad_bottom_station$*}
+set synth_period       909
+
+# The slice's views come from its database, one corner a session
+set macro_lefs         [list build/sad_slice/sad_slice.lef]
+set macro_libs_slow    [list build/sad_slice/sad_slice_ss.lib]
+set macro_libs_typical [list build/sad_slice/sad_slice_tt.lib]
+set macro_libs_fast    [list build/sad_slice/sad_slice_ff.lib]
+
+# The slice's RTL is parsed too, so its macros need their Liberty
+set synth_macro_libs [list \
+    $lib_dir/fakeregfile_128x64.lib \
+    $lib_dir/fakeregfile_32x46.lib \
+    views/sad_thermal_sensor_ss.lib]
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Slice outline, as placed at its own level
+set slice_width   71.136
+set slice_height  142.272
+
+# Side bands for the port buffers, the spine between the columns, the
+# bottom strip for the bottom stations, and the channel between the rows
+# that brings the upper row onto the same M6 band heights
+set side_band     6.912
+set spine_width   40.320
+set bottom_strip  28.800
+set station_floor 4.320
+set row_channel   1.728
+set core_margin   1.080
+set macro_halo    1.0
+
+set die_width  [expr {2 * $side_band + 2 * $slice_width + $spine_width}]
+set die_height [expr {$bottom_strip + 2 * $slice_height + $row_channel + 3.840}]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+set scan_ports {
+    {scan_in[16] scan_out[16]}
+    {scan_in[17] scan_out[17]}
+}
+set scan_stripe 4.32
+
+# --------------------------------------------------------------------------
+# Routing and supplies
+# --------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+
+# M8 and M9 carry only power and have no resistance in the platform's
+# settings, which stops the flow's drop analysis
+set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# --------------------------------------------------------------------------
+# Placement and repair
+# --------------------------------------------------------------------------
+
+set place_density   0.60
+set setup_margin    0
+set hold_margin     10
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+set image_groups {
+    u_xc_station/*
+    u_rs_station/*
+    u_spine_response.*
+    u_cfg_decode.*
+    u_sensor_readout.*
+    u_reset_sync.*
+    u_clock_divider.*
+}

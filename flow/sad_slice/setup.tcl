@@ -1,0 +1,87 @@
+# ==========================================================================
+# setup.tcl
+# Slice sizes, layers and libraries
+# ==========================================================================
+
+set design   sad_slice
+set flow_sdc constraints/sad_slice.sdc
+
+# --------------------------------------------------------------------------
+# RTL and macros
+# --------------------------------------------------------------------------
+
+set rtl_files [lsort [glob rtl/*.sv]]
+set synth_blackboxes   {}
+set synth_keep_modules {}
+set synth_period       909
+
+set macro_lefs [list \
+    $platform/lef/fakeregfile_128x64.lef \
+    $platform/lef/fakeregfile_32x46.lef \
+    views/sad_thermal_sensor.lef]
+set macro_libs_slow [list \
+    $lib_dir/fakeregfile_128x64.lib \
+    $lib_dir/fakeregfile_32x46.lib \
+    views/sad_thermal_sensor_ss.lib]
+set macro_libs_typical [list \
+    $lib_dir/fakeregfile_128x64.lib \
+    $lib_dir/fakeregfile_32x46.lib \
+    views/sad_thermal_sensor_tt.lib]
+set macro_libs_fast [list \
+    $lib_dir/fakeregfile_128x64.lib \
+    $lib_dir/fakeregfile_32x46.lib \
+    views/sad_thermal_sensor_ff.lib]
+set synth_macro_libs $macro_libs_slow
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Outline from the first synthesis at 53% utilization, twice as tall as wide
+set die_width   71.136
+set die_height  142.272
+set core_margin 1.080
+set macro_halo  2.0
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+set scan_ports {
+    {scan_in[0] scan_out[0]}
+    {scan_in[1] scan_out[1]}
+    {scan_in[2] scan_out[2]}
+    {scan_in[3] scan_out[3]}
+}
+set scan_stripe 4.32
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set supply_layer_rc {}
+
+# --------------------------------------------------------------------------
+# Placement and repair
+# --------------------------------------------------------------------------
+
+set place_density   0.62
+set setup_margin    0
+set hold_margin     10
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+set image_groups {
+    u_request.u_ingress.*
+    u_request.u_rule_table.*
+    u_request.u_rule_match.*
+    u_request.u_way_select.*
+    u_request.u_route.*
+    u_request.u_egress.*
+    u_response.*
+    u_cfg.*
+}
