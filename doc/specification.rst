@@ -37,8 +37,11 @@ NUM_RULES   Slice cells
 24          27,415
 ==========  ===========
 
-The top's own logic synthesized to 13,260 cells with every function in
-place, so its estimate stands.
+The top's own logic synthesized to 18,729 cells (2,994 um2) with every
+function in place, 1,970 of them the port buffers of the cluster's pins and
+6,341 flops, most of them in the bottom stations' per-slice queues. Its
+planned size is therefore about 19,000 cells rather than 14,000, still
+within the specification's ceiling of 28,000.
 
 The following table lists the fixed names.
 
@@ -866,9 +869,9 @@ slices is at most 10 um.
 
 The cluster's side pins of slice k lie on the side next to that slice. The
 bottom edge carries the spine links, ``throttle``, ``clk``, ``rst_n`` and the
-scan ports. The top's own logic (14,000 cells, about 2,100 um2 at the
-slice's cell density) fills the spine channel, the strip and the side
-bands, whose widths are set by the first synthesis of the top.
+scan ports. The top's own logic (18,729 cells and 2,994 um2 at its
+first synthesis) fills the spine channel, the strip and the side bands,
+whose widths are set by that synthesis.
 
 The upper row lies between about 140 um (130 + 10) and 270 um above the
 strip. The path from an upper slice's spine pins to its bottom station is

@@ -1,0 +1,31 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ==========================================================================
+
+================
+Mendoza-SAD Runs
+================
+
+1 Run table
+===========
+
+Every run that decided something has a record in this folder. WNS, TNS and
+hold are at SS (hold also at FF where given), with estimated parasitics
+before routing. The following table lists the runs in order.
+
+=====  ===========  ==============  ========  ========  ============  ========  =====  ==============  ==========================
+Run    Level        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)     Overflow  DRC    Area            Record
+=====  ===========  ==============  ========  ========  ============  ========  =====  ==============  ==========================
+r01    sad_slice    synthesis       --        --        --            --        --     27,415 cells    r01_slice_sizing.rst
+r02    sad_slice    placement       +3.3      0         +10.7 / -9.9  --        --     54.1%           r02_slice_first_place.rst
+r03    sad_slice    placement       +2.8      0         +10.8 / -8.3  --        --     54.1%           r02_slice_first_place.rst
+r04    sad_slice    clock tree      -0.2      -0.2      +24.7 / +9.7  --        --     63.2%           r04_slice_clock.rst
+r05    sad_cluster  placement       -314.8    -22,648   +23.4 / +7.5  --        --     74.0%           r05_cluster_place.rst
+r06    sad_cluster  placement       -37.8     -60       +15.3 / +2.7  --        --     72.3%           r05_cluster_place.rst
+r07    sad_slice    CI gate         --        --        --            --        --     --              r07_stage_gate.rst
+=====  ===========  ==============  ========  ========  ============  ========  =====  ==============  ==========================
+
+Area is the cell count at synthesis, or the utilization of the core by
+cells, taps and macros after placement. The cluster's utilization counts
+the four slices as macros.
