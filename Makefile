@@ -12,6 +12,7 @@ all: slice cluster
 
 include mk/stamps.mk
 include mk/flow.mk
+include mk/sim.mk
 include mk/ci.mk
 
 # Slice through placement, then its views for the cluster

@@ -38,11 +38,12 @@ DR-3   A reset of the cluster alone        high      ``rst_n`` resets the core d
        overflows, and a response to a tag            senders restart with no credits and
        from before the reset reaches the             receivers return their full count
        tag's new holder.                             (section 8.2).
-DR-4   ``clk_sns`` stopped in reset        medium    The divider is cleared in the first     four-state reset
-       leaves a stale ``start`` that                 reset cycle and runs on, reset lasts    simulation, ``reset``,
-       begins a conversion after reset,              at least 16 cycles, and                 sign-off gate simulation
-       and flops behind a closed clock               ``sad_clock_gate`` opens during reset   from random starts
-       gate keep random state.                       (section 8.2).
+DR-4   ``clk_sns`` stopped in reset        medium    ``sad_clock_gate`` opens during reset.  four-state reset
+       leaves a stale ``start`` that                 A stale ``start`` begins at most one    simulation, ``reset``,
+       begins a conversion after reset,              conversion, which the readout ignores   sign-off gate simulation
+       and flops behind a closed clock               (section 8.2). The first fix, a         from random starts
+       gate keep random state.                       divider cleared in the first reset
+                                                     cycle only, failed DR-18.
 DR-5   With the ICG test enable held at 1  medium    The flow's SDC leaves ``test_mode``     sign-off timing, shift
        in shift, OpenSTA treats gated                and ``scan_en`` free (section 8.4).     at FF, and the flow's
        flops as unclocked, and the flow                                                      unconstrained-endpoint
@@ -106,4 +107,11 @@ DR-17  A configuration write needs a       high      A write is a header followe
        nothing framed the two flits.                 takes the flit after a write header as
                                                      data whatever its contents (section
                                                      2.3).
+DR-18  After power-on, the divider's       medium    The divider is held clear for the       four-state reset
+       "first reset cycle" cannot be                 whole reset and ``clk_sns`` stops in    simulation,
+       told from its unknown state, so it            it. The ``clk_sns`` flops load the      ``sensor``, ``reset``
+       never clears, its phase stays                 readout's reset values at the first
+       unknown and the readout's state               edge after reset, and a conversion
+       and ``throttle`` become unknown.              that a stale ``start`` begins there is
+                                                     ignored (section 8.2).
 =====  ==================================  ========  ======================================  ========================

@@ -611,9 +611,10 @@ ASAP7 scan flop has one.
 * Each sender restarts with no credits. Each receiver waits 16 cycles after
   its own logic leaves reset, then returns its full credit count, one
   credit per cycle.
-* The clock divider is cleared in the first reset cycle and runs for the
-  rest of reset, so ``clk_sns`` flops see edges during reset.
-  ``sad_clock_gate`` enables its clock while reset is asserted.
+* The clock divider is held clear while reset is asserted, so ``clk_sns``
+  stops low during reset and starts in a known phase after it, from any
+  power-on state. ``sad_clock_gate`` enables its clock while reset is
+  asserted.
 * The sensor's oscillator has no reset and keeps running through a core
   reset. A ``done`` that follows a reset is ignored by the readout.
 
@@ -631,10 +632,17 @@ arrives in the sender's cycle 17 - 8 = 9, after the sender has left reset.
 A sender that leaves reset first holds no credits and sends nothing until
 the receiver's credits arrive.
 
-Of the 16 reset cycles, the first clears the divider and the other 15 hold
-more than one full ``clk_sns`` period of 8 cycles, so every ``clk_sns`` flop
-sees at least one edge with reset asserted. ``sns_start`` is 0 during reset, so
-reset starts no conversion.
+The ``clk_sns`` flops of each slice (the sensor's ``start`` and ``trim``) have
+no reset. They load the readout's reset values (``sns_start`` 0, trim 0x80)
+at the first ``clk_sns`` edge after reset, which comes 8 cycles after it
+ends. The sensor samples its ``start`` pin at that same edge, so a ``start``
+left at 1 by a reset in mid-conversion can begin one conversion there. Its
+``done`` is one that the readout did not start, so it is ignored, and it has
+ended long before the readout's first start, which comes one full period
+after reset. A divider cleared in the first reset cycle only, with
+``clk_sns`` running for the rest of reset, cannot be built so that it leaves
+a power-on reset in a known phase, because its first reset cycle cannot be
+told from an unknown state; the four-state reset simulation showed it.
 
 A conversion that was running when reset was asserted completes while the
 sensor ignores the reset. Its ``done`` passes through the synchronizer,

@@ -11,7 +11,6 @@ module sad_clock_divider (
   output logic sns_phase
 );
 
-  logic       reset_seen;
   logic       run;
   logic [1:0] count_low;
   logic       count_high;
@@ -21,15 +20,12 @@ module sad_clock_divider (
   logic       divided_clk;
   logic       test_mode_n;
 
-  // Cleared in the first reset cycle only, so clk_sns keeps running in reset
-  assign run = rst_n || reset_seen;
+  // Held clear for the whole reset. A clear in the first reset cycle alone
+  // cannot be told from an unknown power-on state, so the divider would
+  // leave a power-on reset in an unknown phase.
+  assign run = rst_n;
 
-  always_ff @(posedge clk) begin
-    reset_seen <= !rst_n;
-  end
-
-  // Counter, the clear sits in the else branches so that a four-state
-  // simulation without a reset before it also clears the divider
+  // Counter
   always_ff @(posedge clk) begin
     if (run) begin
       count_low <= count_low + 1'b1;

@@ -27,14 +27,12 @@ module sad_sensor_if
   // Start and trim, clk_sns flops beside the macro
   // ========================================================================
 
+  // clk_sns stops during reset, so these take the readout's reset values
+  // at the first clk_sns edge after it. A conversion that a stale start
+  // begins at that edge is one the readout ignores.
   always_ff @(posedge clk_sns) begin
-    if (!rst_n) begin
-      sensor_start <= 1'b0;
-      sensor_trim  <= TRIM_RESET;
-    end else begin
-      sensor_start <= sns_start;
-      sensor_trim  <= sns_trim;
-    end
+    sensor_start <= sns_start;
+    sensor_trim  <= sns_trim;
   end
 
   // ========================================================================

@@ -45,9 +45,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # The RTL ties the scan outputs low, so the port leaves its tie net
+    # The RTL ties the scan outputs low, so the port leaves its tie net, and
+    # the cells that drove only that net go with it. Left in place, the
+    # written netlist gives their net the port's name and two drivers.
     set port [$block findBTerm $out_port]
+    set tie_net [$port getNet]
     $port disconnect
     $port connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal] && [llength [$tie_net getITerms]] == 1} {
+                set driver [$iterm getInst]
+                foreach input [$driver getITerms] {
+                    $input disconnect
+                }
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $tie_net
+    }
     puts "Chain $chain: $in_port to $out_port, [llength $members] flops, last [[lindex $members end 2] getName]"
 }
