@@ -577,7 +577,9 @@ sensor osc   inside ``sad_thermal_sensor``                   async     unused
 ===========  ==============================================  ========  ========
 
 ``clk_sns`` rises with every eighth rising edge of ``clk``, and paths between
-the two clocks are timed as synchronous. In ``shift`` (``test_mode`` = 1) the
+the two clocks are timed as synchronous. Counting the first cycle after
+reset as cycle 0, ``clk_sns`` rises at the ``clk`` edge that ends cycle 3 and
+every 8 cycles after it, and is high for 4 cycles. In ``shift`` (``test_mode`` = 1) the
 divider's test mux selects ``clk``, so ``clk_sns`` has the period and phase of
 ``clk``. Each slice receives ``clk`` and ``clk_sns`` as input ports on its inner
 edge. Its sensor ports ``sns_start``, ``sns_trim``, ``sns_code`` and ``sns_valid``

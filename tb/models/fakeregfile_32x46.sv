@@ -17,10 +17,13 @@ module fakeregfile_32x46 (
 
   reg [45:0] mem [0:31];
 
-  // Read port
+  // Read port. The output is valid only in the cycle after a read, so a
+  // cycle without a read leaves it unknown.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= {46{1'bx}};
     end
   end
 
