@@ -53,6 +53,25 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.500]
 
+# Reset from the pin
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode the tester drives the reset through the synchronizer's bypass, in step with the shift clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset, synchronized into clk by sad_reset_sync"
+
+# Ports that the specification fixes
+[[allow]]
+what   = "constant_output"
+names  = ["spn_rs_req_flit[79]"]
+reason = "only telemetry packets, which go to the XC agent, set the telemetry bit"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -6,6 +6,9 @@
 include = "signoff/sad_slice.limits.toml"
 design  = "designs/sad_slice.json"
 
+# clk_sns is clk divided by 8 at the top, with a fixed phase
+related_clocks = [["clk", "clk_sns"]]
+
 [files]
 synth = "build/sad_slice/1_synth.v"
 odb   = "build/sad_slice/6_final.odb"
@@ -94,6 +97,29 @@ output_ns = [0.0, 2.0]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Crossings from the sensor's own oscillator
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor.done"]
+reason = "the sensor's done flag, asynchronous to clk, through sad_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sensor.code"]
+to     = ["sns_code[*]_reg"]
+reason = "the code is held 50 ns after done and captured on the synchronized rising edge of done"
+
+# Ports that the specification fixes
+[[allow]]
+what   = "constant_output"
+names  = ["spn_req_flit[79]", "spn_req_flit[80]", "spn_req_flit[81]", "mc_req_flit[79]", "mc_req_flit[80]", "mc_req_flit[81]", "msh_rsp_flit[16]", "msh_rsp_flit[17]"]
+reason = "the telemetry and slice-number fields are zero out of a slice, and the slice field is zero on the mesh response link"
+
+[[allow]]
+what   = "unread_input"
+names  = ["msh_req_flit[64]", "msh_req_flit[65]", "msh_req_flit[66]", "msh_req_flit[67]", "msh_req_flit[68]", "msh_req_flit[69]", "msh_req_flit[70]", "msh_req_flit[71]", "msh_req_flit[72]", "msh_req_flit[73]", "msh_req_flit[74]", "msh_req_flit[75]", "msh_req_flit[76]", "msh_req_flit[77]", "msh_req_flit[78]", "msh_req_flit[79]", "msh_req_flit[80]", "msh_req_flit[81]", "mc_rsp_flit[16]", "mc_rsp_flit[17]", "spn_rsp_flit[16]", "spn_rsp_flit[17]", "test_mode"]
+reason = "the fields set by the slice are ignored on the mesh request link, the slice field of a response is not used in a slice, and test_mode acts only at the top's clock mux"
 
 # Scan
 [[inserted]]
