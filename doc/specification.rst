@@ -558,7 +558,10 @@ sets ``over`` for each slice whose code is at or above the trip level or
 which gave no reading, drives ``throttle`` to the OR of ``over`` until the next
 measurement ends, and, with telemetry enabled, sends a telemetry packet. A
 packet still waiting for the XC link when the next one is ready is replaced
-by it, and the sequence number shows the gap.
+by it, and the sequence number shows the gap. A measurement that ends with
+its last reading puts its telemetry packet on the XC request pins 9 cycles
+after that reading's ``sns_valid`` at the slice pins, when nothing contends
+at the XC station.
 
 8 Clocks, resets and modes
 ==========================
@@ -636,8 +639,8 @@ the receiver's credits arrive.
 
 The ``clk_sns`` flops of each slice (the sensor's ``start`` and ``trim``) have
 no reset. They load the readout's reset values (``sns_start`` 0, trim 0x80)
-at the first ``clk_sns`` edge after reset, which comes 8 cycles after it
-ends. The sensor samples its ``start`` pin at that same edge, so a ``start``
+at the first ``clk_sns`` edge after reset, the ``clk`` edge that ends cycle
+3 after it (section 8.1). The sensor samples its ``start`` pin at that same edge, so a ``start``
 left at 1 by a reset in mid-conversion can begin one conversion there. Its
 ``done`` is one that the readout did not start, so it is ignored, and it has
 ended long before the readout's first start, which comes one full period

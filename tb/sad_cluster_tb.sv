@@ -1446,6 +1446,62 @@ module sad_cluster_tb;
 
   longint last_packet_cycle;
 
+  // ------------------------------------------------------------------------
+  // Sensor clock phase at the pins
+  // ------------------------------------------------------------------------
+
+  // Cycles are counted from the first cycle of the cluster's logic out of
+  // reset, found from the first credit on msh0_req, which comes in cycle 17.
+  // clk_sns rises at the edges ending cycles 3 + 8j. sns_start changes at
+  // the edge ending 4 + 8j, the slice flop takes it at 11 + 8j and the
+  // sensor starts at 19 + 8j. done rises conversion_ns + 1 ns later, the
+  // interface captures code at the third edge after done and sns_valid is
+  // high in the next cycle. A clk_sns shifted by 4 cycles moves the packet
+  // by 4 cycles against this residue.
+  localparam int SENSOR_START_EDGE = 19;
+  localparam int CREDIT_FIRST      = 17;
+
+  // sns_valid at the slice pins to the packet at the XC pins, uncontended
+  localparam int READOUT_LATENCY   = 9;
+
+  longint first_credit_cycle;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_credit_cycle <= -1;
+    end else if (first_credit_cycle < 0 && msh_req_crd[0]) begin
+      first_credit_cycle <= cycle;
+    end
+  end
+
+  // Keep done at least 0.1 cycle clear of a clk edge, so the capture edge
+  // does not depend on the simulator's ordering
+  function automatic int packet_residue();
+    real done_ns;
+    real done_cycles;
+    int  done_cycle;
+    done_ns     = real'(SENSOR_START_EDGE + 1) * period_ns + real'(sad_sensor_env_pkg::conversion_ns + 1);
+    done_cycles = done_ns / period_ns;
+    done_cycle  = int'($floor(done_cycles));
+    if (done_cycles - real'(done_cycle) < 0.1 || done_cycles - real'(done_cycle) > 0.9) begin
+      fail($sformatf("conversion of %0d ns ends within 0.1 cycle of a clk edge", sad_sensor_env_pkg::conversion_ns));
+    end
+    return (done_cycle + 3 + READOUT_LATENCY) % CLK_SNS_RATIO;
+  endfunction
+
+  function automatic void check_packet_phase(string phase, longint seen_at);
+    longint since_reset;
+    if (first_credit_cycle < 0) begin
+      fail($sformatf("%s: no msh0_req credit seen after reset", phase));
+      return;
+    end
+    since_reset = seen_at - (first_credit_cycle - CREDIT_FIRST);
+    if (since_reset % CLK_SNS_RATIO != packet_residue()) begin
+      fail($sformatf("%s: telemetry packet in cycle %0d after reset, residue %0d modulo %0d, expected %0d",
+                     phase, since_reset, since_reset % CLK_SNS_RATIO, CLK_SNS_RATIO, packet_residue()));
+    end
+  endfunction
+
   task automatic wait_packet(int limit, output bit [REQ_W-1:0] flit, output longint seen_at);
     int waited;
     waited = 0;
@@ -1552,9 +1608,11 @@ module sad_cluster_tb;
     push_write(CFG_PERIOD, 64'(SENSOR_PERIOD));
     push_write(CFG_TIMEOUT, 64'(SENSOR_TIMEOUT));
     wait_packet(4 * period + 400, flit, seen_at);
+    check_packet_phase("first measurement", seen_at);
     last_packet_cycle = seen_at;
     for (int n = 0; n < 3; n++) begin
       expect_packet("readout", 4'b1111, alive_low, alive_high);
+      check_packet_phase("readout", last_packet_cycle);
     end
 
     // At and above the trip level
