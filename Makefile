@@ -13,13 +13,15 @@ all: slice cluster
 include mk/stamps.mk
 include mk/flow.mk
 include mk/sim.mk
+include mk/checks.mk
+include mk/signoff.mk
 include mk/ci.mk
 
-# Slice through placement, then its views for the cluster
-slice: $(BUILD)/sad_slice/5_2_placed.png $(SLICE_VIEWS)
+# Slice to GDS, then its views for the cluster
+slice: $(BUILD)/sad_slice/5_2_placed.png $(BUILD)/sad_slice/6_final.gds $(BUILD)/sad_slice/6_final.png $(SLICE_VIEWS)
 
-# Cluster through placement
-cluster: $(BUILD)/sad_cluster/5_2_placed.png
+# Cluster to GDS, with the slice's GDS merged
+cluster: $(BUILD)/sad_cluster/5_2_placed.png $(BUILD)/sad_cluster/6_final.gds $(BUILD)/sad_cluster/6_final.png
 
 clean-slice:
 	rm -rf $(BUILD)/sad_slice $(BUILD)/stamps/$(BUILD)/sad_slice

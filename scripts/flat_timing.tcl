@@ -1,0 +1,153 @@
+# ==========================================================================
+# flat_timing.tcl
+# Flat timing of the cluster with its slices, one session
+# ==========================================================================
+
+# One mode and one corner a session, run from the project root by
+# scripts/flat_timing_run.tcl:
+#   FLAT_MODE=func FLAT_CORNER=SS SLICE_NETLIST=... CLUSTER_NETLIST=... \
+#   SLICE_SPEF=... CLUSTER_SPEF=... sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# PARASITICS=none times placed netlists without SPEF, as a preview.
+
+source flow/lib/asap7.tcl
+source flow/sad_slice/setup.tcl
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set with_parasitics [expr {![info exists ::env(PARASITICS)] || $::env(PARASITICS) ne "none"}]
+
+proc cannot_run {text} {
+    puts "FLAT FAIL cannot run: $text"
+    exit 1
+}
+
+set inputs [list $::env(SLICE_NETLIST) $::env(CLUSTER_NETLIST) constraints/sad_cluster_$mode.sdc]
+if {$with_parasitics} {
+    lappend inputs $::env(SLICE_SPEF) $::env(CLUSTER_SPEF)
+}
+foreach file $inputs {
+    if {![file exists $file]} {
+        cannot_run "$file is missing"
+    }
+}
+
+# --------------------------------------------------------------------------
+# Libraries of one corner
+# --------------------------------------------------------------------------
+
+set macro_libs [dict get [dict create SS $macro_libs_slow FF $macro_libs_fast] $corner]
+
+# The kit's Liberty gives output pins timing groups, which OpenSTA reports
+# line by line
+suppress_msg 1212
+foreach lib [concat [dict get $std_libs $corner LVT] [dict get $std_libs $corner SLVT] $macro_libs] {
+    read_liberty $lib
+}
+
+# --------------------------------------------------------------------------
+# Netlists and parasitics
+# --------------------------------------------------------------------------
+
+# The slice's Liberty view is not read, so sad_slice links to its netlist
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(CLUSTER_NETLIST)
+link_design sad_cluster
+
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+if {$with_parasitics} {
+    read_spef $::env(CLUSTER_SPEF)
+    foreach slice $slices {
+        read_spef -path $slice $::env(SLICE_SPEF)
+    }
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# The sign-off clocks are propagated through the built trees. The placed
+# cluster has no tree yet, so the preview keeps its clocks ideal.
+set ::clock_tree_built $with_parasitics
+read_sdc constraints/sad_cluster_$mode.sdc
+if {$with_parasitics} {
+    set_propagated_clock [all_clocks]
+}
+
+# Inside the slices: the SRAMs' typical-only view gets 10%, and the
+# sensor's asynchronous outputs keep the slice's own bound
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+foreach slice $slices {
+    current_instance $slice
+    source constraints/sad_slice_sensor.sdc
+}
+current_instance
+
+# --------------------------------------------------------------------------
+# Annotation
+# --------------------------------------------------------------------------
+
+set folder $::env(FLAT_OUT)
+file mkdir $folder
+set report $folder/${mode}_$corner.rpt
+
+if {$with_parasitics} {
+    report_parasitic_annotation -report_unannotated > $folder/${mode}_${corner}_annotation.rpt
+    set channel [open $folder/${mode}_${corner}_annotation.rpt]
+    set annotation [read $channel]
+    close $channel
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        cannot_run "the annotation report of $mode $corner cannot be read"
+    }
+    puts "FLAT unannotated [expr {$unannotated + $partial}]"
+} else {
+    puts "FLAT unannotated none-read"
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+# Worst slack over the path groups of some paths, printed for the run
+# script, and their worst paths into the report
+proc judge {name arguments} {
+    global report
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$arguments]
+        if {[llength $ends] == 0} {
+            puts "FLAT $check $name none"
+            continue
+        }
+        set slack [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+        puts [format "FLAT %s %s %.1f" $check $name $slack]
+        report_checks -path_delay $delay -group_path_count 3 -fields {capacitance slew fanout} \
+            -digits 1 {*}$arguments >> $report
+    }
+}
+
+set channel [open $report w]
+puts $channel "Flat timing of sad_cluster, mode $mode, corner $corner"
+close $channel
+
+# Worst paths overall
+judge overall {}
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay min -group_path_count 20 -format end >> $report
+
+# Sensor's sampled interface: readout registers to the slice ports, and
+# the slice's retiming flops to the sensor's start and trim pins
+judge sensor_ports [list -through [get_pins [concat {*}[lmap slice $slices {list $slice/sns_start $slice/sns_trim*}]]]]
+judge sensor_pins  [list -to [get_pins [concat {*}[lmap slice $slices {list $slice/u_sensor/start $slice/u_sensor/trim*}]]]]
+judge sensor_code  [list -through [get_pins [concat {*}[lmap slice $slices {list $slice/sns_code* $slice/sns_valid}]]]]
+
+# Spine request route from each upper slice to the bottom stations
+foreach slice {u_slice2 u_slice3} {
+    judge ${slice}_spine [list -through [get_pins "$slice/spn_req_vld $slice/spn_req_flit*"]]
+    judge ${slice}_spine_credit [list -through [get_pins "$slice/spn_req_xc_crd $slice/spn_req_rs_crd"]]
+}
+
+# Paths the timer could not constrain
+check_setup -verbose >> $report
+
+puts "FLAT done"
