@@ -22,9 +22,18 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Both levels side by side, since each is mostly single-threaded
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 ci-function:
-	$(SIGNOFF) run signoff/sad_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/sad_slice_function
-	$(SIGNOFF) run signoff/sad_cluster.toml --only lock,design,bench --out $(BUILD)/ci/sad_cluster_function
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run signoff/sad_slice.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/sad_slice_function \
+	    > $(BUILD)/ci/sad_slice_function.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/sad_cluster.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/sad_cluster_function \
+	    > $(BUILD)/ci/sad_cluster_function.log 2>&1 & cluster=$$!; \
+	wait $$slice; slice_status=$$?; wait $$cluster; cluster_status=$$?; \
+	cat $(BUILD)/ci/sad_slice_function.log $(BUILD)/ci/sad_cluster_function.log; \
+	test $$slice_status -eq 0 && test $$cluster_status -eq 0
 
 # Slice through global placement, gated on constraints, macros and supplies
 ci-flow: $(BUILD)/sad_slice/5_1_global.odb
