@@ -21,7 +21,11 @@ decoder in the spine, and the XC and RS bottom stations in the strip.
 
 **Status: not signed off.** Both levels are placed at full size from the
 committed files. The clock trees, routing, GDS and the sign-off runs are
-not done yet, so no check of the layout groups has run.
+in progress, and no check of the layout groups has passed yet.
+
+**RTL freeze** is declared at commit `c8d0548` (the RTL last changed in
+`368532e`). From then on every RTL change cites a report, a review finding
+or a failing test.
 
 ## Targets and results
 
@@ -48,10 +52,11 @@ estimated parasitics, not sign-off.
 
 Closed: the specification with its reference model, Murphi models of the
 tracker's ordering protocol and pipeline (`make model`), the RTL of both
-levels, the testbench (eleven runs; mutants 29 of 30 and 20 of 20 at the
-cluster, 29 of 30 and 19 of 20 at the slice; line coverage 100% at both
-levels), the constraints by level and mode, and the flow through
-placement at both levels.
+levels, the testbench (eleven runs; mutants 30 of 30 and 20 of 20 at the
+cluster, 29 of 30 and 20 of 20 at the slice; line coverage 100% at both
+levels, branch coverage 100% at the slice and 98.8% at the cluster), the
+constraints by level and mode, and the flow through placement at both
+levels.
 
 Open:
 
@@ -62,10 +67,12 @@ Open:
 * routing, GDS, the slice's views from a routed database, the sign-off runs
   of both levels, flat timing, and the project's checks of the sensor's
   supply drop and the Vt mix;
-* mutants that survive: the clock divider's phase (the specification does
-  not fix the phase of `clk_sns` against the readout's window), and two in
-  the parking SRAM's use that the project's SRAM model cannot show, because
-  it holds its output in cycles without a read.
+* one slice mutant survives: the parking SRAM written on the falling
+  edge of its clock. No entry is read in the cycle in which it is parked,
+  so it changes nothing that the specification defines.
+* the two unreached branches at the cluster: the reset synchronizer's
+  test-mode bypass (the bench holds `test_mode` at 0; the scan shift
+  simulation uses it) and a readout period of 0.
 
 ## Tools
 
