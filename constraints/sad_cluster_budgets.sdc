@@ -36,6 +36,12 @@ set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
+# A slice's scan inputs reach only the SI pins of its chain heads, which
+# capture nothing while scan_en is low. The slice's timing model keeps their
+# setup arcs without that condition, so setup into them is cut here at the
+# functional period. Shift mode times them at 5 ns, and hold stays.
+set_false_path -setup -to [get_pins {u_slice*/scan_in[*]}]
+
 # rst_n is asynchronous here and enters through the reset synchronizer. One
 # clk period bounds its wire to the first stage.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]

@@ -701,6 +701,25 @@ The flow's SDC leaves both inputs free for the same reason, so that the
 flow repairs shift hold into and out of gated flops, which sign-off then
 times at FF.
 
+The SDCs hold the following timing exceptions, each with its reason beside
+it in the file.
+
+==================================  ====================================================
+Exception                           Reason
+==================================  ====================================================
+``set_max_delay`` 909 ps from the   ``done`` and ``code`` come from the sensor's own
+sensor's ``done`` and ``code``,     oscillator. ``done`` passes the synchronizer and
+no hold check                       ``code`` is held 50 ns after it, so one ``clk``
+                                    period bounds both wires.
+``set_max_delay`` 909 ps from the   asynchronous at the cluster, entering through the
+cluster's ``rst_n``, no hold check  reset synchronizer
+setup cut into the slices'          in ``func`` ``scan_en`` is held at 0, and an SDFH
+``scan_in`` pins in ``func``        flop with SE at 0 takes D, so the value on SI is
+(cluster only)                      never captured. The slice's timing model carries
+                                    the SI arcs without that condition. ``shift``
+                                    times these paths at 5 ns, and hold stays.
+==================================  ====================================================
+
 9 Latency
 =========
 

@@ -13,11 +13,22 @@ LOAD_SCRIPTS := flow/lib/asap7.tcl flow/lib/load.tcl flow/lib/report.tcl flow/li
 sad_slice_VIEWS   := $(SENSOR_VIEWS)
 sad_cluster_VIEWS := $(SENSOR_VIEWS) $(SLICE_VIEWS)
 
+# Layout inputs of the GDS: the kit's cells, macro LEFs, and the GDS of
+# every macro that has one. The SRAMs and the sensor have none.
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+sad_slice_LEFS  := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef views/sad_thermal_sensor.lef
+sad_slice_GDS   :=
+sad_cluster_LEFS := $(sad_slice_LEFS) $(BUILD)/sad_slice/sad_slice.lef
+sad_cluster_GDS := $(BUILD)/sad_slice/6_final.gds
+GDS_ALLOW_EMPTY := fakeregfile_.*|sad_thermal_sensor
+
 # Tool runs, each with its log and run time beside its output
 TIME := /usr/bin/time -f "%e s elapsed, %M kB"
 
 run_yosys    = DESIGN=$(1) $(TIME) -o $(3).time $(YOSYS) -c $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
-run_openroad = DESIGN=$(1) $(TIME) -o $(3).time $(OPENROAD) -exit -no_init -threads 4 $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
+run_openroad = DESIGN=$(1) $(TIME) -o $(3).time $(OPENROAD) -exit -no_init -threads 8 $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 run_image    = DESIGN=$(1) QT_QPA_PLATFORM=offscreen IMAGE_INPUT=$(2) IMAGE_OUTPUT=$(3) \
                $(OPENROAD) -gui -no_init flow/lib/image.tcl > $(basename $(3))_image.log 2>&1 || (tail -30 $(basename $(3))_image.log; exit 1)
 
@@ -56,14 +67,53 @@ $(BUILD)/$(1)/5_2_placed.odb: $(call stamp,$(BUILD)/$(1)/5_1_global.odb flow/lib
 
 # Clock tree, setup and hold repair
 $(BUILD)/$(1)/6_clock.odb: $(call stamp,$(BUILD)/$(1)/5_2_placed.odb flow/lib/clock.tcl \
+		flow/lib/clock_balance.tcl flow/lib/scan_chains.tcl \
 		flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
 	$$(call run_openroad,$(1),flow/lib/clock.tcl,$(BUILD)/$(1)/6_clock.log)
+
+# Global route
+$(BUILD)/$(1)/7_groute.odb: $(call stamp,$(BUILD)/$(1)/6_clock.odb flow/lib/global_route.tcl \
+		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+	$$(call run_openroad,$(1),flow/lib/global_route.tcl,$(BUILD)/$(1)/7_groute.log)
+
+# Detailed route
+$(BUILD)/$(1)/8_route.odb: $(call stamp,$(BUILD)/$(1)/7_groute.odb flow/lib/route.tcl \
+		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+	$$(call run_openroad,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/8_route.log)
+
+# Fill, final database and extracted timing
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.spef &: $(call stamp,$(BUILD)/$(1)/8_route.odb \
+		flow/lib/final.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+	$$(call run_openroad,$(1),flow/lib/final.tcl,$(BUILD)/$(1)/6_final.log)
+
+# KLayout technology with the LEFs the layout was made with, by paths from
+# the DEF's folder
+$(BUILD)/$(1)/klayout.lyt: $(call stamp,$(PLATFORM_DIR)/KLayout/asap7.lyt flow/$(1)/setup.tcl)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $$@ --reference-dir $(BUILD)/$(1) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $($(1)_LEFS)
+
+# Stream out with the platform's layer map, cells kept as instances
+$(BUILD)/$(1)/6_final.gds: $(call stamp,$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt $($(1)_GDS))
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIME) -o $(BUILD)/$(1)/6_final_gds.log.time \
+	    klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	    -rd in_files="$(CELL_GDS) $($(1)_GDS)" -rd seal_file="" -rd out_file=$$@ \
+	    -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/6_final_gds.log 2>&1 \
+	    || (tail -30 $(BUILD)/$(1)/6_final_gds.log; exit 1)
+
+# Routed picture
+$(BUILD)/$(1)/6_final.png: $(call stamp,$(BUILD)/$(1)/6_final.odb flow/lib/image_final.tcl)
+	DESIGN=$(1) QT_QPA_PLATFORM=offscreen IMAGE_INPUT=$(BUILD)/$(1)/6_final.odb IMAGE_OUTPUT=$$@ \
+	    $(OPENROAD) -gui -no_init flow/lib/image_final.tcl > $(BUILD)/$(1)/6_final_image.log 2>&1 \
+	    || (tail -30 $(BUILD)/$(1)/6_final_image.log; exit 1)
 
 # Layout picture
 $(BUILD)/$(1)/5_2_placed.png: $(call stamp,$(BUILD)/$(1)/5_2_placed.odb flow/lib/image.tcl flow/$(1)/setup.tcl)
 	$$(call run_image,$(1),$(BUILD)/$(1)/5_2_placed.odb,$$@)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-repair $(1)-clock
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-repair $(1)-clock \
+	$(1)-groute $(1)-route $(1)-final
 $(1)-synth:     $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-scan:      $(BUILD)/$(1)/3_scan.odb
@@ -71,13 +121,16 @@ $(1)-pdn:       $(BUILD)/$(1)/4_pdn.odb
 $(1)-place:     $(BUILD)/$(1)/5_1_global.odb
 $(1)-repair:    $(BUILD)/$(1)/5_2_placed.odb
 $(1)-clock:     $(BUILD)/$(1)/6_clock.odb
+$(1)-groute:    $(BUILD)/$(1)/7_groute.odb
+$(1)-route:     $(BUILD)/$(1)/8_route.odb
+$(1)-final:     $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.png
 
 endef
 
 $(foreach design,sad_slice sad_cluster,$(eval $(call flow_stages,$(design))))
 
 # Slice views for the cluster, one corner a session
-VIEW_INPUTS := $(BUILD)/sad_slice/6_clock.odb flow/lib/views.tcl flow/sad_slice/setup.tcl $(sad_slice_SDC)
+VIEW_INPUTS := $(BUILD)/sad_slice/6_final.odb $(BUILD)/sad_slice/6_final.spef flow/lib/views.tcl flow/sad_slice/setup.tcl $(sad_slice_SDC)
 
 $(BUILD)/sad_slice/sad_slice_ss.lib $(BUILD)/sad_slice/sad_slice.lef &: $(call stamp,$(VIEW_INPUTS))
 	CORNER=ss $(call run_openroad,sad_slice,flow/lib/views.tcl,$(BUILD)/sad_slice/views_ss.log)

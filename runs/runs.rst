@@ -14,18 +14,23 @@ Every run that decided something has a record in this folder. WNS, TNS and
 hold are at SS (hold also at FF where given), with estimated parasitics
 before routing. The following table lists the runs in order.
 
-=====  ===========  ==============  ========  ========  ============  ========  =====  ==============  ==========================
-Run    Level        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)     Overflow  DRC    Area            Record
-=====  ===========  ==============  ========  ========  ============  ========  =====  ==============  ==========================
-r01    sad_slice    synthesis       --        --        --            --        --     27,415 cells    r01_slice_sizing.rst
-r02    sad_slice    placement       +3.3      0         +10.7 / -9.9  --        --     54.1%           r02_slice_first_place.rst
-r03    sad_slice    placement       +2.8      0         +10.8 / -8.3  --        --     54.1%           r02_slice_first_place.rst
-r04    sad_slice    clock tree      -0.2      -0.2      +24.7 / +9.7  --        --     63.2%           r04_slice_clock.rst
-r05    sad_cluster  placement       -314.8    -22,648   +23.4 / +7.5  --        --     74.0%           r05_cluster_place.rst
-r06    sad_cluster  placement       -37.8     -60       +15.3 / +2.7  --        --     72.3%           r05_cluster_place.rst
-r07    sad_slice    CI gate         --        --        --            --        --     --              r07_stage_gate.rst
-=====  ===========  ==============  ========  ========  ============  ========  =====  ==============  ==========================
+=====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
+Run    Level        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)       Overflow  DRC    Area            Record
+=====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
+r01    sad_slice    synthesis       --        --        --              --        --     27,415 cells    r01_slice_sizing.rst
+r02    sad_slice    placement       +3.3      0         +10.7 / -9.9    --        --     54.1%           r02_slice_first_place.rst
+r03    sad_slice    placement       +2.8      0         +10.8 / -8.3    --        --     54.1%           r02_slice_first_place.rst
+r04    sad_slice    clock tree      -0.2      -0.2      +24.7 / +9.7    --        --     63.2%           r04_slice_clock.rst
+r05    sad_cluster  placement       -314.8    -22,648   +23.4 / +7.5    --        --     74.0%           r05_cluster_place.rst
+r06    sad_cluster  placement       -37.8     -60       +15.3 / +2.7    --        --     72.3%           r05_cluster_place.rst
+r07    sad_slice    CI gate         --        --        --              --        --     --              r07_stage_gate.rst
+r08    sad_slice    clock tree      +0.3      0         +28.2 / +10.0   --        --     58.1%           r08_slice_hold.rst
+r09    sad_slice    sign-off        +13.4     0         +24.3 / +4.2    0         0      58.1%           r09_slice_route.rst
+r10    sad_cluster  clock tree      -77.1     -1,036    +20.1 / -148.7  --        --     72.8%           r10_cluster_clock.rst
+=====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by
-cells, taps and macros after placement. The cluster's utilization counts
+cells, taps and macros after placement (before fill). The sign-off row
+gives the sign-off command's own slack, with parasitics it extracted; its
+DRC figure counts the markers that it judges. The cluster's utilization counts
 the four slices as macros.

@@ -29,7 +29,7 @@ set tap_cell     TAPCELL_ASAP7_75t_L
 set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low      {TIELOx1_ASAP7_75t_L L}
 set port_buffer  BUFx2_ASAP7_75t_L
-set fill_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set fill_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # DFFHQx4 has no scan twin, so every flop is mapped to DFFHQN
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}

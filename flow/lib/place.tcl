@@ -22,6 +22,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Chains follow the placement
 source flow/lib/scan_chains.tcl
+stitch_chains [flops_by_location $scan_stripe] $scan_ports
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 

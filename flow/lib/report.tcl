@@ -12,6 +12,8 @@ proc cell_mix {} {
         if {[$master isBlock]} {
             dict incr counts macros
             dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+        } elseif {[string match FILLER* [$master getName]]} {
+            continue
         } elseif {[string match TAPCELL* [$master getName]]} {
             dict incr counts taps
             dict set counts area [expr {[dict get $counts area] + $area}]

@@ -16,15 +16,14 @@ set libs(ff) [concat [dict get $std_libs FF LVT] [dict get $std_libs FF SLVT] $m
 foreach lib $libs($corner) {
     read_liberty $lib
 }
-read_db build/$design/6_clock.odb
+read_db build/$design/6_final.odb
 
 # No driving cell on the clock ports, since the model would add its delay
 # to every arc
 set sdc_for_views 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-source $wire_rc_script
-estimate_parasitics -placement
+read_spef build/$design/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design build/$design/${design}_$corner.lib
 if {$corner eq "ss"} {

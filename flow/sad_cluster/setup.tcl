@@ -50,6 +50,15 @@ set die_width  [expr {2 * $side_band + 2 * $slice_width + $spine_width}]
 set die_height [expr {$bottom_strip + 2 * $slice_height + $row_channel + 3.840}]
 
 # --------------------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------------------
+
+# The sensor clock reaches the slices' registers this much before the core
+# clock, so that the same-edge hold check of the readout's sns_start and
+# sns_trim holds at both corners on short paths (ps at SS)
+set sns_early 60
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 
@@ -65,6 +74,9 @@ set scan_stripe 4.32
 
 set signal_layers   M2-M7
 set clock_layers    M4-M7
+
+# Global routing capacity held back per layer, for pin access on M2
+set route_adjustments {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # M8 and M9 carry only power and have no resistance in the platform's
 # settings, which stops the flow's drop analysis

@@ -63,6 +63,9 @@ set signal_layers   M2-M6
 set clock_layers    M4-M6
 set supply_layer_rc {}
 
+# Global routing capacity held back per layer, for pin access on M2
+set route_adjustments {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
 # --------------------------------------------------------------------------
 # Placement and repair
 # --------------------------------------------------------------------------

@@ -1,0 +1,97 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration notes for the cluster and its slices
+.. ==========================================================================
+
+==============================
+Mendoza-SAD Integration Notes
+==============================
+
+1 Hand-off views
+================
+
+The cluster is delivered as one hard block. The following table lists its
+views and the slice's, all built by ``make`` from the repository into
+``build/``. The slice's views exist from its routed database (run r09).
+The cluster is not routed yet, so its final netlist, GDS and views are not
+built.
+
+=====================  ======================================================  ===========================================
+View                   Cluster                                                 Slice (inside the cluster)
+=====================  ======================================================  ===========================================
+Netlist                ``build/sad_cluster/6_final.v``                         ``build/sad_slice/6_final.v``
+Abstract LEF           ``build/sad_cluster/sad_cluster.lef``                   ``build/sad_slice/sad_slice.lef``
+Liberty (SS, TT, FF)   ``build/sad_cluster/sad_cluster_{ss,tt,ff}.lib``        ``build/sad_slice/sad_slice_{ss,tt,ff}.lib``
+GDS                    ``build/sad_cluster/6_final.gds``                       ``build/sad_slice/6_final.gds``
+SPEF                   sign-off output, ``parasitics/CORNER.spef``             sign-off output, ``parasitics/CORNER.spef``
+SDC                    ``constraints/sad_cluster_{func,shift}.sdc``            ``constraints/sad_slice_{func,shift}.sdc``
+=====================  ======================================================  ===========================================
+
+Each Liberty view is written in an OpenROAD session of its own, with one
+corner loaded, from an SDC without a driving cell on the clock ports. With
+several corners loaded, every view gets the slow corner's clock-to-output
+and hides hold misses at the level above. The abstract LEF is written from
+the same database as the slow view.
+
+The sensor's own views (``views/sad_thermal_sensor.lef`` and its Liberty at
+SS, TT and FF) are written from the analog team's figures. They have no
+GDS, so the sensor is a black box in both GDS files, and its layout must be
+merged by the chip team.
+
+2 Boundary timing
+=================
+
+The cluster's port budgets are the specification's: mesh links 410 ps,
+memory-controller links 365 ps, spine links and ``throttle`` 500 ps, input
+and output, counted from the mean clock arrival at the registers. The
+slice's budgets are derived from them in the specification's section 11.
+The mesh and memory-controller links pass between the cluster's side pins
+and the slice pins through one port buffer each, across a side band of
+6.912 um.
+
+The spine request route has exactly one register at the top, the bottom
+station, and the path from an upper slice's spine pins to it is timed in
+one cycle. Flat timing across both levels (``make flat-timing``) checks the
+budgets' split with extracted parasitics.
+
+3 Clocks
+========
+
+``clk`` enters at the bottom edge's centre. ``clk_sns`` is generated at the
+top by ``sad_clock_divider`` and reaches every slice's ``clk_sns`` pin. In
+``shift`` it follows ``clk``. The cluster's tree is balanced against each
+slice's own insertion delay, which the slice's Liberty views carry. The
+following table gives the slice's insertion delays at SS from its routed
+database's slow view (run r10).
+
+=========  ===============  =========
+Clock      Range (ps)       Mean (ps)
+=========  ===============  =========
+clk        217 to 348       280
+clk_sns    68 to 82         75
+=========  ===============  =========
+
+The cluster therefore brings ``clk_sns`` to the slices' pins about 205 ps
+after ``clk``, less a 60 ps bias towards early that keeps the readout's
+paths into ``sns_start`` and ``sns_trim`` clear of hold. The divider's flop
+is clocked from the ``clk`` port through a delay chain rather than from the
+register tree, because its output path alone takes about 330 ps at SS.
+
+4 Power
+=======
+
+The slice's supply pins are its M6 straps (VDD and VSS, 0.288 um wide, in
+pairs on a 5.76 um pitch), which lie between the reserved die-mesh bands.
+The cluster joins them from M7 straps and carries M8 and M9 straps for
+power only. The chip's bumps on M9 feed the cluster. Static drop is shared
+as the specification's section 13 gives: 2.0% for the cluster, 1.0% for
+the slice, and at each sensor's supply pins 0.7% for the cluster and 0.3%
+for the slice. Each SRAM is counted at 3 mW and each sensor at 0.5 mW.
+
+5 Die mesh
+==========
+
+One third of the M6 tracks over the cluster, in horizontal bands of 1.92 um
+in every 5.76 um at the same heights in both rows, is left free for the
+die mesh across the full cluster width. Neither level places a pin, strap
+or wire in a band.
