@@ -16,7 +16,7 @@ Global routing of the slice after r08 finished without overflow, with
    [INFO GRT-0018] Total wirelength: 242645 um
 
 Repair after global routing inserted 10 buffers for setup and 7 for hold.
-Detailed routing took 50 minutes on 8 threads and converged in five
+Detailed routing took 53 minutes on 8 threads and converged in five
 iterations (10,220, 1,357, 904, 24 and 0 violations), with no antenna
 violation. The final stage fills every row and streams the GDS with the
 kit's cells as instances. The fakeregfile macros and the sensor have no
