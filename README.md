@@ -57,8 +57,9 @@ come from the flow with estimated parasitics.
 
 The project's own simulations passed on these netlists: the scan shift
 simulation through all four chains of the routed slice (2,040 flops each)
-and the four-state reset simulation of the placed cluster with the routed
-slice linked in.
+and through all 18 chains of the placed cluster with the routed slice
+linked in (38,980 flops), and the four-state reset simulation of the
+placed cluster with the routed slice linked in.
 
 ## Closed and open
 
