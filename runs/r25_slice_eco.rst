@@ -139,12 +139,34 @@ the M5 enclosure reached 9 nm past it. The check now takes each layer of
 a via with that layer's own box. It has not yet been run again on a
 cluster, nor its bad-input cases.
 
-5 Not run
+5 Checks run later
+==================
+
+In the session of r27, on the same final database and sign-off run,
+sign-off's DRC at two further seeds (``--only drc --seed N``, each with its
+own ``--out``) judged no marker, with r21's stock counts:
+
+==========  ======================  ===============
+Seed        Markers judged          Stock markers
+==========  ======================  ===============
+default     0                       15,130
+2           0                       14,255
+3           0                       14,511
+==========  ======================  ===============
+
+The floorplan check, the slice's share of the sensor drop and the scan
+shift simulation passed on this database:
+
+.. code-block:: text
+
+   check_floorplan sad_slice: passed
+   pass u_sensor VDD on VDD: 0.96 mV, 0.137% of 0.700 V (at 56.6040, 101.7600)
+   pass u_sensor VSS on VSS: 1.05 mV, 0.150% of 0.700 V (at 56.4120, 101.7600)
+   shifted 2240 cycles at 5 ns in 171 s
+   SCAN sad_slice PASS
+
+6 Not run
 =========
 
-* DRC at further seeds.
-* The scan shift simulation, the floorplan check and the slice's share of
-  the sensor drop on this database. Its final stage equals r21's, where
-  they passed.
 * The corrected instance check and its bad-input cases, which need the
   cluster's sign-off run.

@@ -80,7 +80,10 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers at $port_buffers inputs"
 {*}$clock_estimate
 
-# Slew and load with a wider margin than after hold repair. One select net
-# of the XC station, 63 loads on a BUFx6f, read inside a 10% margin here
-# and reached 365 ps of slew once routed (run r22).
-repair_design -slew_margin 25 -cap_margin 25
+# Slew and load with a wider margin than after hold repair. The stations'
+# select nets fan out to about 60 flit bits spread over 20 by 30 um, and
+# their routed wire, mostly on M2 and M3, gives far more slew than the
+# estimate. One such net of the RS station read 218 ps on fresh global
+# routes and 346 ps once routed (runs r24 and r26, limit 320 ps), so the
+# margin must exceed 37%. An XC station net had missed at 10% (run r22).
+repair_design -slew_margin 40 -cap_margin 25
