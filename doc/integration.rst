@@ -153,7 +153,7 @@ the Liberty views carry for timing.
 
 ``make check-instances`` reports every sensor and SRAM instance of the
 four slices as placed in the cluster (R0 and MY). The following table
-gives its figures for the sensors on runs r21 and r22: the objects of
+gives its figures for the sensors on runs r25 and r27: the objects of
 either level inside the keep-out, the pins reached, the supply vias on the
 rail with the fewest, and the static drop at the sensor's supply pins in
 percent of 0.70 V, as the slice's share (limit 0.3%) plus the cluster's
@@ -163,21 +163,23 @@ sensor-grid``), against 1.0% in all.
 ==========  ===========  ============  ====  ====  =================  =================
 Instance    Orientation  Cells, wires  Pins  Vias  VDD drop           VSS drop
 ==========  ===========  ============  ====  ====  =================  =================
-u_slice0    R0           0, 1          21    1     0.137+0.519=0.656  0.150+0.308=0.458
-u_slice1    MY           0, 1          21    1     0.137+0.517=0.654  0.150+0.305=0.456
-u_slice2    R0           0, 1          21    1     0.137+0.482=0.619  0.150+0.256=0.407
-u_slice3    MY           0, 1          21    1     0.137+0.478=0.615  0.150+0.251=0.401
+u_slice0    R0           0, 0          21    1     0.137+0.519=0.656  0.150+0.308=0.458
+u_slice1    MY           0, 0          21    1     0.137+0.517=0.654  0.150+0.305=0.456
+u_slice2    R0           0, 0          21    1     0.137+0.482=0.619  0.150+0.256=0.407
+u_slice3    MY           0, 0          21    1     0.137+0.478=0.615  0.150+0.251=0.401
 ==========  ===========  ============  ====  ====  =================  =================
 
-Every instance meets its drop limits and has no cell in its keep-out. On
-r21 and r22 the check failed at each instance on one wire of the sensor's
-own ``sensor_code[3]`` net, which it took for M4 over the body beyond the
-0.05 um around the pin that it allows for pin access. The shape is the V4
-at the pin of section 2.1, whose bounding box the check read on both of
-its layers: the M4 enclosure lies within the allowance and only the M5
-enclosure reached 9 nm past it (run r25). The check now reads each layer
-of a via with its own box, and has not yet been run again on a cluster.
-On runs r17 and r18 no wire crossed any sensor. Each sensor's M5
+Every instance meets its drop limits and has no cell or signal wire in
+its keep-out, and the check passes. On r21 and r22 it failed at each
+instance on one wire of the sensor's own ``sensor_code[3]`` net, which it
+took for M4 over the body beyond the 0.05 um around the pin that it allows
+for pin access. The shape is the V4 at the pin of section 2.1, whose
+bounding box the check read on both of its layers: the M4 enclosure lies
+within the allowance and only the M5 enclosure reached 9 nm past it (run
+r25). The check now reads each layer of a via with its own box. On the
+same databases it failed, as it must, on a slice cell moved into the
+keep-out and on a slice wire drawn on M3 over the sensor (``make
+check-instances-cases``, run r27). Each sensor's M5
 stripes meet one M6 strap of their net, so each rail has a single via
 stack. The SRAMs' pins are all reached (155 and 152), their obstructions
 are kept and each of their M4 rails has at least 8 (target) and 6
@@ -217,11 +219,12 @@ the budget, and hold at SS and FF against the budget's minimum delay. A
 miss fails the run. Given ``tests/cases/sad_slice_budgets_tight.sdc``
 instead, which lowers the configuration inputs' budget to 150 ps, the
 same check on runs r21 and r22 also failed that row (176.3 ps against
-150 ps) and counted 9 failures instead of 8.
+150 ps) and counted 9 failures instead of 8. That case was not run again
+on r25 and r27.
 
 The following table gives the figures in ps, each the worst over the four
-slices, from the flat timing run on the sign-off results of runs r21 and
-r22 (run r23). The slice column gives the longest time that the slice
+slices, from the flat timing run on the sign-off results of runs r25 and
+r27. The slice column gives the longest time that the slice
 itself takes on the interface, behind or ahead of its pin, which together
 with the cluster's figure must fit in 882 ps (the period less
 uncertainty). The two worst figures of an interface need not come from the
@@ -230,19 +233,19 @@ same port.
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 Slice ports                                              Dir  Budget  Minimum  Setup at SS      Slice  Hold SS  Hold FF  Result
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
-``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        529.7 (slice 3)  345.2  20.6     13.5     setup missed
-``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        441.8 (slice 1)  197.3  17.1     0.9      met
-``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        484.1 (slice 3)  356.8  24.5     15.1     setup missed
-``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        396.0 (slice 1)  148.1  16.8     0.8      met
-``spn_req_vld``, ``spn_req_flit``                        out  700     -25      752.8 (slice 3)  165.3  -64.9    -32.1    both missed
-``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        334.7 (slice 2)  346.4  150.7    102.8    met
-``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        182.6 (slice 2)  475.9  50.1     21.6     met
-``spn_rsp_crd``                                          out  450     -25      321.5 (slice 3)  183.2  26.0     5.7      met
-``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        176.3 (slice 2)  312.4  28.0     17.7     met
-``sns_start``, ``sns_trim``                              in   400     0        249.6 (slice 3)  94.7   50.0     30.8     met
-``sns_code``, ``sns_valid``                              out  450     0        382.7 (slice 3)  151.2  9.9      -5.5     hold missed
-``rst_n``, ``scan_in``                                   in   400     0        198.7 (slice 2)  170.5  73.3     43.8     met
-``scan_out``                                             out  700     0        731.5 (slice 3)  173.3  71.5     39.6     setup missed
+``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        528.5 (slice 3)  345.2  21.3     13.2     setup missed
+``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        441.7 (slice 1)  197.3  17.2     0.5      met
+``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        483.1 (slice 3)  356.8  25.2     14.7     setup missed
+``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        396.0 (slice 1)  148.1  17.1     0.4      met
+``spn_req_vld``, ``spn_req_flit``                        out  700     -25      742.2 (slice 3)  165.8  -61.5    -31.3    both missed
+``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        295.2 (slice 2)  293.7  142.2    93.8     met
+``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        176.6 (slice 2)  473.0  46.2     26.3     met
+``spn_rsp_crd``                                          out  450     -25      320.0 (slice 3)  184.3  28.8     8.4      met
+``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        177.6 (slice 2)  307.7  17.0     7.7      met
+``sns_start``, ``sns_trim``                              in   400     0        207.1 (slice 3)  87.4   50.8     31.5     met
+``sns_code``, ``sns_valid``                              out  450     0        380.2 (slice 3)  151.3  9.6      -5.0     hold missed
+``rst_n``, ``scan_in``                                   in   400     0        199.2 (slice 2)  170.0  70.0     42.9     met
+``scan_out``                                             out  700     0        734.9 (slice 3)  168.6  83.9     49.9     setup missed
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 
 The whole paths meet setup, so the misses are misses of the split. The
@@ -300,27 +303,27 @@ output path alone takes about 330 ps at SS.
 
 The flat timing run measures ``clk`` at every register of both levels with
 extracted parasitics, in ``func`` at SS and FF. The following table gives
-the late arrivals of the rising edge in ps, with the 5% derate, from run
-r23. The SRAMs are left out, as the port budgets' mean clock arrival
-leaves macros out.
+the late arrivals of the rising edge in ps, with the 5% derate, from the
+flat timing run on runs r25 and r27. The SRAMs are left out, as the port
+budgets' mean clock arrival leaves macros out.
 
 =========================  ======  ========  =======  =======  ========  =======  =======
 Registers                  Count   First SS  Last SS  Mean SS  First FF  Last FF  Mean FF
 =========================  ======  ========  =======  =======  ========  =======  =======
-top level                  6,340   144.8     553.6     507.0   93.8      360.2    315.9
-``u_slice0``               8,151   454.5     529.7     495.2   276.7     321.7    299.9
-``u_slice1``               8,151   462.9     538.1     503.6   280.9     325.9    304.1
-``u_slice2``               8,151   456.9     532.1     497.6   289.8     334.9    313.0
-``u_slice3``               8,151   454.6     529.8     495.3   287.8     332.9    311.1
-both levels                38,944  144.8     553.6     499.4   93.8      360.2    308.5
-both, without the divider  38,942  440.8     553.6             272.3     360.2
+top level                  6,340   145.8     556.9     508.4   94.4      362.4    316.1
+``u_slice0``               8,151   455.5     530.7     496.2   277.3     322.4    300.5
+``u_slice1``               8,151   463.8     539.0     504.5   281.4     326.5    304.7
+``u_slice2``               8,151   458.8     534.0     499.6   291.2     336.3    314.4
+``u_slice3``               8,151   456.5     531.8     497.3   289.2     334.3    312.5
+both levels                38,944  145.8     556.9     500.9   94.4      362.4    309.3
+both, without the divider  38,942  441.5     556.9             272.9     362.4
 =========================  ======  ========  =======  =======  ========  =======  =======
 
 The divider's flop is the first register, because it is clocked from the
 port through a delay chain of its own (section 4.1). Without it, ``clk``
-spreads over 112.8 ps at SS and 87.9 ps at FF. Inside each slice the
+spreads over 115.4 ps at SS and 89.5 ps at FF. Inside each slice the
 spread is 75.3 ps at SS and 45.1 ps at FF, and the slices' means lie
-within 12 ps of the top's own at SS, where run r20 had them 40 to 50 ps
+within 13 ps of the top's own at SS, where run r20 had them 40 to 50 ps
 before it.
 
 4.3 Sensor clock phase
@@ -329,31 +332,36 @@ before it.
 ``clk_sns`` rises with every eighth rising edge of ``clk``. The following
 table gives both clocks' late arrivals in ps at each slice's pins, taken
 at the first cell behind each pin, and the phase of ``clk_sns`` after
-``clk``, from run r23.
+``clk``, from the flat timing run on runs r25 and r27.
 
 ============  ==========  ==============  ========  ==========  ==============  ========
 Slice         ``clk`` SS  ``clk_sns`` SS  Phase SS  ``clk`` FF  ``clk_sns`` FF  Phase FF
 ============  ==========  ==============  ========  ==========  ==============  ========
-``u_slice0``  205.3       408.0           202.8     127.2       244.0           116.9
-``u_slice1``  213.7       407.7           194.1     131.4       243.8           112.4
-``u_slice2``  207.6       403.4           195.7     140.3       240.7           100.4
-``u_slice3``  205.4       403.3           197.8     138.4       240.6           102.2
+``u_slice0``  206.2       409.7           203.5     127.8       245.0           117.3
+``u_slice1``  214.5       409.4           194.9     131.9       244.8           112.9
+``u_slice2``  209.6       405.0           195.5     141.6       241.6           100.0
+``u_slice3``  207.4       404.9           197.5     139.7       241.5           101.8
 ============  ==========  ==============  ========  ==========  ==============  ========
 
-``clk_sns`` reaches the four slices within 4.7 ps of each other at SS. The
+``clk_sns`` reaches the four slices within 4.8 ps of each other at SS. The
 global route stage moves each slice's ``clk_sns`` pin with its ``clk`` pin
-in steps of one buffer, so the phase differs by up to 8.7 ps between the
+in steps of one buffer, so the phase differs by up to 8.6 ps between the
 slices at SS.
 
 The slice alone times both pins at the same instant, so a scan chain link
-from a ``clk`` flop into a ``clk_sns`` flop loses the phase in flat timing
-(run r23 read one such link 2.2 ps short at FF in ``shift``). The slice's
-ECO stage repairs these links in ``shift`` against a hold uncertainty of
-250 ps, which is the mode's 8 ps plus a phase of 203 ps and one buffer
-step of 38 ps. Links the other way gain the phase. In run r25 it put three
-delay cells on the only such link, from ``u_request.rule_limit[424]`` into
-``sensor_trim[1]``, but the stage stopped in its detailed route, so the
-slice that is handed on does not carry them.
+from a ``clk`` flop into a ``clk_sns`` flop loses the phase in flat timing.
+The only such link runs from ``u_request.rule_limit[424]`` into
+``sensor_trim[1]``. On r27 it meets hold at FF in ``shift`` by 7.4 ps in
+slice 0, where r23 read it 2.2 ps short. With the phase at the pin within
+1 ps of r23's, the capture flop's ``clk_sns`` arrives 9.1 ps earlier
+(289.4 ps against 298.5 ps), inside the slice's own tree, whose delay
+follows the slew at its pin. The slice itself therefore carries no margin
+for the phase. Its ECO stage repairs these links in ``shift`` against a
+hold uncertainty of 250 ps, which is the mode's 8 ps plus a phase of
+203 ps and one buffer step of 38 ps, and in run r25 put three delay cells
+on the link, but the stage stopped in its detailed route, so the slice
+that is handed on does not carry them. Links the other way gain the
+phase.
 
 5 Flat timing reports
 =====================
@@ -372,30 +380,29 @@ same folder holds each session's full report, the clock figures of
 section 4 (``clocks_SS.rpt`` and ``clocks_FF.rpt``) and the budget table of
 section 3.2 (``budgets.rpt``).
 
-The following table gives the worst slack in ps of run r23, on the
-sign-off results of runs r21 and r22, whose excerpts are kept in
-``runs/r23_flat_timing/``. The sensor rows are the readout's registers to
+The following table gives the worst slack in ps of the flat timing run on
+the sign-off results of runs r25 and r27, whose excerpts are kept in
+``runs/r27_flat_timing/``. The sensor rows are the readout's registers to
 the slice ports, the retiming flops to the sensor's pins (60 ps setup and
 30 ps hold) and the sensor's code to its capture registers.
 
 ==============  =============  ============  =============  ============  ==============  =============  ==============  =============
 Paths           func SS setup  func SS hold  func FF setup  func FF hold  shift SS setup  shift SS hold  shift FF setup  shift FF hold
 ==============  =============  ============  =============  ============  ==============  =============  ==============  =============
-all             10.2           16.4          144.7          0.6           853.8           16.4           880.5           -2.2
-sensor ports    482.9          21.5          620.1          10.1          4565.1          48.8           4721.9          8.0
+all             0.1            20.2          141.5          2.8           853.8           26.7           880.5           2.8
+sensor ports    527.9          21.5          643.9          10.4          4598.7          61.4           4736.5          18.4
 sensor pins     6877.4         77.7          7029.5         23.8          4605.4          77.7           4757.5          23.8
-sensor code     324.3          117.0         533.8          50.7          4415.3          117.0          4624.8          50.7
-spine, slice 2  30.4           85.8          356.6          62.4          4121.4          85.8           4447.6          62.4
-spine, slice 3  27.4           92.5          330.1          57.9          4118.4          92.5           4421.1          57.9
+sensor code     327.4          116.1         536.0          50.1          4418.4          116.1          4627.0          50.1
+spine, slice 2  0.1            68.0          332.0          36.7          4091.1          68.0           4423.0          36.7
+spine, slice 3  38.0           97.5          340.9          62.2          4129.0          97.5           4431.9          62.2
 ==============  =============  ============  =============  ============  ==============  =============  ==============  =============
 
-Setup is met in both modes at both corners, hold in ``func`` at both
-corners and in ``shift`` at SS, and the sensor's sampled interface meets
-setup and hold. The one hold miss is a scan chain link inside slice 0 from
-a ``clk`` flop to the ``clk_sns`` flop ``sensor_trim[1]``, -2.2 ps at FF in
-``shift``, where ``clk_sns`` follows ``clk`` (section 4.3). It stands in
-``signoff/pending``. The run counts 8 failures, 1 slack miss and 7 budget
-misses.
+Setup and hold are met in both modes at both corners, and the sensor's
+sampled interface meets setup and hold. The worst setup path in ``func``
+at SS runs from slice 2's spine request into the enable of a clock gate
+of an RS station queue entry, at +0.1 ps. The run
+counts 7 failures, all of them budget misses of section 3.2, which stand
+in ``signoff/pending``.
 
 6 Power
 =======

@@ -45,6 +45,8 @@ r24    sad_cluster  sign-off        +5.2      0         +24.8 / +2.8    0       
 r25    sad_slice    sign-off        +13.9     0         +34.1 / +9.7    0         0      58.5%           r25_slice_eco.rst
 r25    sad_slice    ECO route       --        --        --              --        --     58.5%           r25_slice_eco.rst
 r26    sad_cluster  final           +0.1      0         +24.8 / +2.8    0         --     69.3%           r26_cluster_rebuild.rst
+r27    sad_cluster  sign-off        +9.3      0         +26.7 / +2.8    0         0      69.4%           r27_cluster_slew.rst
+r27    both         flat timing     +0.1      --        +20.2 / +2.8    --        --     --              r27_cluster_slew.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

@@ -3,10 +3,10 @@
 # Cluster ECO edits on its routed database
 # ==========================================================================
 
-# Slew and load on the extracted wires. Global route read every net inside
-# a 25% margin, yet the routed wire of one 62-load net in the RS station
-# took 13 of its loads over the limit (run r24), so the ECO repairs on the
-# extraction. Nets the repair changes are estimated from global routes.
+# Slew and load on the extracted wires, for what the global route stage's
+# margin leaves (25% let one 62-load net of the RS station over the limit
+# in run r24; 40% left none in run r27). Nets the repair changes are
+# estimated from global routes.
 repair_design -slew_margin 5 -cap_margin 5
 read_layout_parasitics $build/6_final.spef
 

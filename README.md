@@ -15,32 +15,28 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of run r24 (196.416 x 336.192 um): the
+The picture is the routed cluster of run r27 (196.416 x 336.192 um): the
 four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
 slice is in `runs/img/sad_slice_routed.png` (run r21).
 
-**Status: not signed off.** The slice's whole sign-off run gives SIGNOFF
-PASS (run r21, 28 checks), and its DRC is clean at the default windows and
-at two further seeds. Run r25 rebuilt it from an empty build folder on a
-new machine with the same figures at the final stage, and its whole
-sign-off run there gives SIGNOFF PASS again (29 checks, r21's slack).
-The cluster's latest whole sign-off run (run r24) ends SIGNOFF OPEN with
-28 checks passed: it passes setup and hold in both modes at SS and FF,
-port skew, clock slew, the drop, DRC, LVS, the bench and the gate
-simulations, and misses slew on 13 pins of one net by 7.6 ps. Run r26
-rebuilt the cluster on the slice of r25 to its final stage, where the
-sign-off command's electrical and slack groups give r24's figures: setup
-+5.2 ps, hold +2.8 ps at FF and slew on the same 13 pins.
-Flat timing across both levels (run r23, on r21 and r22) meets setup
-everywhere and hold but for one scan chain link (-2.2 ps at FF), and the
-slice budgets do not hold on the routed cluster. The instance check's
-failure on r21 and r22 came from a via's bounding box, and the corrected
-check has not yet been run on a cluster. Each miss stands in
-`signoff/pending` with its figure and cause. The ECO stage on the routed
-databases, which would repair the cluster's slew and the chain link, still
-stops in the slice's detailed route (runs r16 and r25), so both levels
-hand on their final stage.
+**Status: not signed off.** Each level's whole sign-off run gives SIGNOFF
+PASS: the slice in run r25 (29 checks, rebuilt from an empty build folder
+with r21's figures, DRC clean at two further seeds) and the cluster in run
+r27 (29 checks) with that slice. The cluster's passing run wrote
+`runs/signoff.csv` (`--record`), so it left its record check out. The run
+before it on the same database judged that check against r24's figures and
+passed it, and failed only on the pending row of the slew it closed. Run
+r27 repairs the cluster's slew on global routes at a margin that covers
+the routed wire of the stations' select nets, which closed the last miss
+of r24 and r26. The project's own checks pass on these databases but one:
+flat timing across both levels meets setup and hold in both modes at SS
+and FF, but the slice budgets do not hold on the routed cluster (seven
+items), so the slices must be built again to budgets derived from the
+routed cluster. That miss stands in `signoff/pending` with its figures.
+The ECO stage on the routed databases still stops in the slice's detailed
+route (runs r16 and r25), so both levels hand on their final stage, and
+release 1.0 is not made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -50,16 +46,17 @@ checks' reset condition (r14).
 ## Targets and results
 
 The figures come from the runs named in the last column (records in
-`runs/`), built at commits `470817f` (r21 to r23) and `ef1155c` (r24). "Sign-off" marks a figure of the
+`runs/`), built at commits `470817f` (r21 to r23), `88dde3f` (r25) and
+`2ba6e42` (r27). "Sign-off" marks a figure of the
 sign-off command's own run, with parasitics that it extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +13.9 ps (sign-off) | r21 |
 | Hold, slice | SS and FF | +34.1 ps at SS, +9.7 ps at FF (sign-off) | r21 |
-| Core clock, cluster | 909 ps at SS | setup slack +5.2 ps (sign-off) | r24 |
-| Hold, cluster | SS and FF | +24.8 ps at SS, +2.8 ps at FF (sign-off) | r24 |
-| Scan shift | 200 MHz | setup +853.8 ps (slice) and +2,057.5 ps (cluster) at SS; hold as in func (sign-off) | r21, r24 |
+| Core clock, cluster | 909 ps at SS | setup slack +9.3 ps (sign-off) | r27 |
+| Hold, cluster | SS and FF | +26.7 ps at SS, +2.8 ps at FF (sign-off) | r27 |
+| Scan shift | 200 MHz | setup +853.8 ps (slice) and +2,053.4 ps (cluster) at SS; hold as in func (sign-off) | r21, r27 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
@@ -68,22 +65,23 @@ sign-off command's own run, with parasitics that it extracted.
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
 | SLVT share | at most 35% | 1.1% of cells in the slice, 1.7% of the cluster's own, 1.2% flat | `check_vt.tcl` on r21 and r22 |
 | Static IR drop, slice | 1.0% per rail | 0.86% VDD, 0.63% VSS (sign-off) | r21 |
-| Static IR drop, cluster | 2.0% per rail | 0.85% VDD, 0.86% VSS (sign-off, each slice one load) | r24 |
-| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r21 |
-| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.308% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r22 |
-| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.458% VSS at the worst of the four sensors | `check_instances.tcl` on r21 and r22 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell in any keep-out; the check failed on one via of each sensor's own `sensor_code[3]` net at its pin, whose M5 enclosure it read as M4 (traced on r25); corrected, not run again | `check_instances.tcl` on r21 and r22 |
+| Static IR drop, cluster | 2.0% per rail | 0.85% VDD, 0.86% VSS (sign-off, each slice one load) | r27 |
+| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r21 and r25 |
+| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.308% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r27 |
+| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.458% VSS at the worst of the four sensors | `check_instances.tcl` on r25 and r27 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r25 and r27 |
 | Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r21 |
 | Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r22 |
-| Power | | slice 26.31 mW, cluster 112.04 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r21, r24 |
-| Flat timing | no violation, both modes, SS and FF | setup met everywhere (+10.2 ps in func at SS); hold met but -2.2 ps at FF in shift on one chain link in slice 0; six slice budget items missed | r23 |
-| Sign-off | SIGNOFF PASS at both levels | slice: PASS (28 checks in r21, 29 in r25); cluster: slew on 13 pins of one net missed (r22 also missed port skew on 5 registers) | r21, r24, r25, r26 |
+| Power | | slice 26.31 mW, cluster 112.09 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r21, r27 |
+| Flat timing | no violation, both modes, SS and FF | setup and hold met in both modes at SS and FF (+0.1 ps setup in func at SS, +2.8 ps hold at FF); seven slice budget items missed | r27 |
+| Sign-off | SIGNOFF PASS at both levels | slice: PASS (28 checks in r21, 29 in r25); cluster: PASS (29 checks) | r21, r25, r27 |
 
-The project's own simulations passed on the routed netlists: the scan
-shift simulation through all four chains of the slice (2,040 flops each)
-and through all 18 chains of the cluster with the routed slice linked in,
-and the four-state reset simulation of the cluster with the routed slice
-linked in. The floorplan check passes on both routed levels.
+The project's own simulations passed on the routed netlists of r25 and
+r27: the scan shift simulation through all four chains of the slice
+(2,040 flops each) and through all 18 chains of the cluster with the
+routed slice linked in, and the four-state reset simulation of the
+cluster with the routed slice linked in. The floorplan and Vt checks pass
+on both routed levels.
 
 ## Closed and open
 
@@ -103,31 +101,27 @@ scan enable is `test_mode`, DR-19), the clock pin's slew, and the offset
 of about 45 ps between the slices' registers and the top's, which the
 global route stage now balances on global routes.
 
-Open, each with its cause in the run named and a row in `signoff/pending`:
+Open, each with its cause in the run named and a row in `signoff/pending`
+where a check misses:
 
-* slew at the cluster, 0.328 ns against 0.32 ns on 13 loads of one
-  62-load net in the RS station, which global route read inside its 25%
-  margin (r24; in r22 a net of the XC station, 56 pins); the port skew of
-  r22 is closed in r24;
-* flat timing: one scan chain link in slice 0 from a `clk` flop to a
-  `clk_sns` flop misses hold at FF in `shift` by 2.2 ps, because the
-  global route stage moves the `clk_sns` pin in steps of one buffer; and
-  the slice budgets do not hold on the routed cluster (mesh and MC inputs,
-  the spine request, `scan_out` and `sns_code`), while the whole paths
-  meet setup (r23);
-* the instance check failed at each sensor on one via of the sensor's own
-  `sensor_code[3]` net at its pin, whose bounding box it read as M4
-  (r21, r22); the M4 enclosure lies within the check's 0.05 um pin
-  allowance (r25), and the check, now reading each via layer on its own,
-  has not been run again on a cluster;
+* flat timing: the slice budgets do not hold on the routed cluster (mesh
+  and MC inputs, the spine request, `scan_out` and `sns_code`), while the
+  whole paths meet setup and hold (r23, r27). The slices must be built
+  again to budgets derived from the routed cluster, and the cluster on
+  them;
+* the scan chain link from a `clk` flop into the `clk_sns` flop
+  `sensor_trim[1]` meets hold at FF in `shift` by 7.4 ps on r27 (2.2 ps
+  short on r23), with no margin in the slice for the sensor clock's phase
+  at its pins (integration notes, section 4.3);
 * the flow reads its SDC before any parasitics exist, so the register
   that it takes as the mean for the port budgets at global route and
   later is about 50 ps off sign-off's (r22, section 5);
 * the ECO stage's incremental detailed route works over the whole die and
   stopped on DRT-1231 at the slice (r16, and r25 with four nets to
-  route), on a pin far from every change; the slew of the cluster and the
-  clk_sns chain link of the flat run wait for it;
-* hand-off release 1.0 is not made, since the cluster is not signed off;
+  route), on a pin far from every change, so no level hands on an ECO
+  database; the cluster's slew is now repaired on global routes (r27);
+* hand-off release 1.0 is not made, since the flat timing run fails and
+  `make signoff` has not been run from a clean checkout;
   `make handoff` builds the hand-off folder from the current results;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
@@ -169,13 +163,14 @@ the ASAP7 kit with its fakeregfile macros in place (`$FLOW_HOME`,
 content of one of its inputs changes. `make ci` takes about 10 minutes from
 a clean checkout. On 8 threads the slice's flow from synthesis to GDS takes
 about 60 minutes (detailed routing 52) and the cluster's about 100
-(detailed routing 65), in runs r21 and r22. On the machine of runs r25 and
-r26 the slice's detailed routing took 108 minutes, and the cluster's runs
-on 14 threads (`sad_cluster_ROUTE_THREADS` in `mk/flow.mk`); each level's
-thread count is fixed, since the router's result follows it. A whole sign-off run takes
-about 13 minutes for the slice on 6 cores and 25 for the cluster on 10,
-and flat timing and the sensor checks about 10 more, so `make signoff`
-takes about three and a half hours from a clean checkout.
+(detailed routing 65), in runs r21 and r22. On the machine of runs r25 to
+r27 the slice's detailed routing took 108 minutes on 8 threads and the
+cluster's 85 minutes on 14 (`sad_cluster_ROUTE_THREADS` in
+`mk/flow.mk`); each level's thread count is fixed, since the router's
+result follows it. There a whole sign-off run took 31 minutes for the
+cluster (r27) and 97 for the slice beside the cluster's detailed route
+(r25), and flat timing and the sensor checks about 25 more, so `make
+signoff` takes about six and a half hours from a clean checkout.
 
 ## Repository
 
