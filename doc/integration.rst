@@ -219,8 +219,8 @@ the budget, and hold at SS and FF against the budget's minimum delay. A
 miss fails the run. Given ``tests/cases/sad_slice_budgets_tight.sdc``
 instead, which lowers the configuration inputs' budget to 150 ps, the
 same check on runs r21 and r22 also failed that row (176.3 ps against
-150 ps) and counted 9 failures instead of 8. That case was not run again
-on r25 and r27.
+150 ps) and counted 9 failures instead of 8, and on runs r25 and r27
+(177.6 ps against 150 ps) 8 instead of 7.
 
 The following table gives the figures in ps, each the worst over the four
 slices, from the flat timing run on the sign-off results of runs r25 and

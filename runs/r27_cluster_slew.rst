@@ -187,13 +187,40 @@ The run fails on the same seven slice budget items as r23:
    FAIL budget of scan_out: 734.9 ps at u_slice3/scan_out[2] against 700 ps at SS
    flat_timing (extracted): 7 failed
 
-These need slice budgets derived again from the routed cluster and a
-slice built to them, which this run did not do.
+Given the bad budget file of ``tests/cases``, which lowers the
+configuration inputs' budget to 150 ps, the same run failed that row too
+and counted 8 failures:
+
+.. code-block:: text
+
+   FAIL budget of cfg_vld,cfg_commit,cfg_addr,cfg_data: 177.6 ps at u_slice2/cfg_vld against 150 ps at SS
+   flat_timing (extracted): 8 failed
+
+On the mesh and MC inputs the cluster's part holds one HB4 delay cell at
+each side input pin ahead of its port buffer, 75 ps at SS, which the
+budget's derivation (410 ps plus 65 ps of port buffer and wire) does not
+count. Hold repair puts it there because the minimum input delay of 0 ps
+is counted from the top registers' mean, and the slices' input registers
+are clocked after it. From the cluster's final database, with ideal
+clocks:
+
+.. code-block:: text
+
+                  410.0  410.0 v input external delay
+      0.8    9.8    2.3  412.3 v msh3_req_flit[10] (in)
+      0.6   25.8   75.1  487.4 v hold6669/Y (HB4xp67_ASAP7_75t_L)
+      1.9   14.9   29.7  517.1 v input4528/Y (BUFx2_ASAP7_75t_L)
+            14.9    0.3  517.4 v u_slice3/msh_req_flit[10] (sad_slice)
+
+The slice's own part of these inputs (345.2 and 356.8 ps) leaves room for
+that cell, so the slice budgets of these inputs can be derived again with
+the hold padding counted, and the slice's sign-off run again on them. On
+the spine request and ``scan_out`` the worst parts at the top and in the
+slice exceed the period less uncertainty (882 ps) together, so no single
+budget for the whole bus can hold both. This run did neither.
 
 7 Not run
 =========
 
 * The ECO stage at either level.
-* The bad-budget case of the flat timing run (``tests/cases``) on these
-  databases.
 * ``make handoff`` and the release run.
