@@ -111,9 +111,15 @@ on the same database wrote its figures into ``runs/signoff.csv``
            note: 141900 markers lie in 16 rules that stock blocks break too, and are not judged
    SIGNOFF PASS sad_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-A run that writes the record leaves its record check out. The first run
-judged it against r24's figures, within 2%, and passed it. Its figures
-equal the first run's, but for the RTL simulation's run time.
+A run that writes the record leaves its record check out. Its figures
+equal the first run's, but for the RTL simulation's run time. A third
+whole run on the same database, without ``--record``, then judged the
+record against them and passed every check in 1,918 s of DRC:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sad_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 5 Own checks
 ============

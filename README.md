@@ -23,20 +23,16 @@ slice is in `runs/img/sad_slice_routed.png` (run r21).
 **Status: not signed off.** Each level's whole sign-off run gives SIGNOFF
 PASS: the slice in run r25 (29 checks, rebuilt from an empty build folder
 with r21's figures, DRC clean at two further seeds) and the cluster in run
-r27 (29 checks) with that slice. The cluster's passing run wrote
-`runs/signoff.csv` (`--record`), so it left its record check out. The run
-before it on the same database judged that check against r24's figures and
-passed it, and failed only on the pending row of the slew it closed. Run
-r27 repairs the cluster's slew on global routes at a margin that covers
-the routed wire of the stations' select nets, which closed the last miss
-of r24 and r26. The project's own checks pass on these databases but one:
-flat timing across both levels meets setup and hold in both modes at SS
-and FF, but the slice budgets do not hold on the routed cluster (seven
-items), so the slices must be built again to budgets derived from the
-routed cluster. That miss stands in `signoff/pending` with its figures.
-The ECO stage on the routed databases still stops in the slice's detailed
-route (runs r16 and r25), so both levels hand on their final stage, and
-release 1.0 is not made.
+r27 (30 checks) with that slice. Run r27 repairs the cluster's slew on
+global routes at a margin that covers the routed wire of the stations'
+select nets, which closed the last miss of r24 and r26. The project's own
+checks pass on these databases but one: flat timing across both levels
+meets setup and hold in both modes at SS and FF, but the slice budgets do
+not hold on the routed cluster (seven items), so the slices must be built
+again to budgets derived from the routed cluster. That miss stands in
+`signoff/pending` with its figures. The ECO stage on the routed databases
+still stops in the slice's detailed route (runs r16 and r25), so both
+levels hand on their final stage, and release 1.0 is not made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -74,7 +70,7 @@ sign-off command's own run, with parasitics that it extracted.
 | Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r22 |
 | Power | | slice 26.31 mW, cluster 112.09 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r21, r27 |
 | Flat timing | no violation, both modes, SS and FF | setup and hold met in both modes at SS and FF (+0.1 ps setup in func at SS, +2.8 ps hold at FF); seven slice budget items missed | r27 |
-| Sign-off | SIGNOFF PASS at both levels | slice: PASS (28 checks in r21, 29 in r25); cluster: PASS (29 checks) | r21, r25, r27 |
+| Sign-off | SIGNOFF PASS at both levels | slice: PASS (28 checks in r21, 29 in r25); cluster: PASS (30 checks) | r21, r25, r27 |
 
 The project's own simulations passed on the routed netlists of r25 and
 r27: the scan shift simulation through all four chains of the slice
@@ -106,9 +102,13 @@ where a check misses:
 
 * flat timing: the slice budgets do not hold on the routed cluster (mesh
   and MC inputs, the spine request, `scan_out` and `sns_code`), while the
-  whole paths meet setup and hold (r23, r27). The slices must be built
-  again to budgets derived from the routed cluster, and the cluster on
-  them;
+  whole paths meet setup and hold (r23, r27). On the mesh and MC inputs
+  the cluster's hold repair puts a 75 ps delay cell at each side pin,
+  which the budgets' derivation does not count; on the spine request and
+  `scan_out` the worst parts at the top and in the slice exceed 882 ps
+  together, so no single budget for the bus holds both. The slices must be
+  built again to budgets derived from the routed cluster, and the cluster
+  on them;
 * the scan chain link from a `clk` flop into the `clk_sns` flop
   `sensor_trim[1]` meets hold at FF in `shift` by 7.4 ps on r27 (2.2 ps
   short on r23), with no margin in the slice for the sensor clock's phase
