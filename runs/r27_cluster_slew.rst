@@ -121,6 +121,17 @@ record against them and passed every check in 1,918 s of DRC:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS sad_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Sign-off's DRC at two further seeds (``--only drc --seed N``, each with
+its own ``--out``) gave the following counts.
+
+==========  ======================  ===============
+Seed        Markers judged          Stock markers
+==========  ======================  ===============
+default     0                       141,900
+2           0                       138,686
+3           0                       137,860
+==========  ======================  ===============
+
 5 Own checks
 ============
 
@@ -225,8 +236,21 @@ the spine request and ``scan_out`` the worst parts at the top and in the
 slice exceed the period less uncertainty (882 ps) together, so no single
 budget for the whole bus can hold both. This run did neither.
 
-7 Not run
+7 Hand-off
+==========
+
+``make handoff RUN=r27`` then ran both levels' whole sign-off again,
+because the content stamps of the slice's GDS and views were newer than
+its report, and gave ``SIGNOFF PASS sad_slice: 29 passed`` on r25 and
+``SIGNOFF PASS sad_cluster: 30 passed`` on r27. Its flat timing run gave
+the same excerpts and budget table as section 6, with the seven budget
+misses, and it wrote ``build/handoff`` with 29 files and its manifest. The
+manifest names commit ``7ca6ad6`` marked dirty, as the working tree held
+this record's edits.
+
+8 Not run
 =========
 
 * The ECO stage at either level.
-* ``make handoff`` and the release run.
+* The release run (``signoff run --release``) and ``make signoff`` from a
+  clean checkout.

@@ -121,7 +121,8 @@ where a check misses:
   route), on a pin far from every change, so no level hands on an ECO
   database; the cluster's slew is now repaired on global routes (r27);
 * hand-off release 1.0 is not made, since the flat timing run fails and
-  `make signoff` has not been run from a clean checkout;
+  `make signoff` has not been run from a clean checkout; `make handoff`
+  built the hand-off folder from the results of r25 and r27;
   `make handoff` builds the hand-off folder from the current results;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
