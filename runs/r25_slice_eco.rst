@@ -142,7 +142,7 @@ cluster, nor its bad-input cases.
 5 Checks run later
 ==================
 
-In the session of r27, on the same final database and sign-off run,
+Beside run r27, on the same final database and sign-off run,
 sign-off's DRC at two further seeds (``--only drc --seed N``, each with its
 own ``--out``) judged no marker, with r21's stock counts:
 
