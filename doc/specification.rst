@@ -859,67 +859,70 @@ input and output delay on the tester side. Every port is driven by a
 11.2 Slice
 ----------
 
-The slice's budgets follow from the cluster's and are counted from the
-mean clock arrival at the slice's own registers. The mesh and MC links
-pass between the cluster's side pins and the slice pins through port
-buffers only, across a side band of at most about 10 um, for which 65 ps
-is allowed. The 65 ps covers the port buffer and the side-band wire
-(27 ps) and the offset of a slice's mean clock arrival from the cluster's
-(27.5 ps on the routed cluster of run r14, with 10 ps to spare). The first
-allowance of 50 ps was missed by 4.7 ps in the flat timing run on r14. The
-spine-side budgets follow from the register-to-register split of the
-spine stations. The path from an upper slice's spine pins to its bottom
-station (150 to 270 um) is timed in one cycle. The top's part of it, the
-wire, the station's grant and select and the output register's setup,
-took 683.7 ps from slice 3 on the routed cluster of run r18 (flat timing
-run r20), against the 500 ps first planned, while the slice's egress
-register reached its pin in 163 ps in the slice's own sign-off (run r17).
-The top is therefore given 700 ps. Counted from the slice registers'
-late mean, as the flat timing run counts an output since run r23, the
-top's part is 752.8 ps on the routed cluster of run r22, at the route bit
-(bit 78) that picks the station, and together with the slice's own worst
-part (165.3 ps) it exceeds the 882 ps of the cycle, although every whole
-path meets setup. One budget for the whole bus therefore does not hold,
-and the route bit needs a budget of its own.
+The slice's budgets follow from the cluster's and from the delay that the
+routed cluster adds on each interface at SS. They are counted from the
+mean clock arrival at the slice's own registers, and each leaves the slice
+882 ps (the period less setup uncertainty) less the budget for its own
+part of the path. Figures below are from the flat timing run on runs r25
+(slice) and r27 (cluster).
 
-The top's registers behind the spine request and credit pins are clocked
-after the slices' own registers, and in run r20 the top's shortest paths
-from slice 0's spine request pins reached them up to 40.9 ps too early for
-a minimum delay of 0, while the slice held those outputs 36.7 ps past its
-hold requirement at FF. The slice therefore holds its spine request and
-spine credit outputs 25 ps longer than a minimum delay of 0 would ask (a
-minimum output delay of -25 ps, so with the 8 ps hold uncertainty they
-change no earlier than 33 ps after the slice's mean clock arrival), and
-the top's part must be at least -25 ps. The following table gives the
-slice budgets for ``func``.
+The mesh and MC links pass between the cluster's side pins and the slice
+pins through a port buffer and a side band of about 10 um, for which
+65 ps is allowed. The 65 ps covers the port buffer, the side-band wire and
+the offset of a slice's mean clock arrival from the cluster's. The
+cluster keeps these nets out of its hold repair, because the slice meets
+hold on them for data at its own mean clock arrival. On placement
+estimates the repair had put an ``HB4xp67`` cell (75 ps at SS) on 28 side
+inputs and taken the cluster's part to 528.5 ps (run r27), while the side
+inputs without one held 27 ps past hold at FF and took at most 447 ps.
 
-=======================================================  ==========  ===========  =================================================
-Slice ports                                              Input (ps)  Output (ps)  Basis
-=======================================================  ==========  ===========  =================================================
-``msh_req_*``, ``msh_rsp_*``                             475         475          cluster 410 + 65 side band
-``mc_req_*``, ``mc_rsp_*``                               430         430          cluster 365 + 65 side band
-``spn_req_vld``, ``spn_req_flit``                        none        700          up to 270 um of spine, station grant and setup
-``spn_req_xc_crd``, ``spn_req_rs_crd``                   450         none         bottom station register and up to 270 um of spine
-``spn_rsp_vld``, ``spn_rsp_flit``                        350         none         response station register beside the slice
-``spn_rsp_crd``                                          none        450          credit counter of the response station
-``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  350         none         configuration station beside the slice
-``sns_start``, ``sns_trim``                              400         none         readout registers in the spine
-``sns_code``, ``sns_valid``                              none        450          readout registers in the spine
-``rst_n``                                                400         none         reset distribution register in the spine
-``scan_in``                                              400         none         setup cut at the cluster in ``func``
-``scan_out``                                             none        700          cluster's ``scan_out`` pins, see below
-=======================================================  ==========  ===========  =================================================
-
-A spine request register in the slice thus has 909 - 27 - 700 = 182 ps to
-its pin, and the top has the remaining 700 ps for the wire, the station's
-grant and select and the setup of the output register. Minimum delays are
-0 on every other slice port.
+The path from an upper slice's spine request pins to its bottom station
+(150 to 270 um) is timed in one cycle. The valid and the route bit
+(``spn_req_flit[78]``) drive the station's grant and the select of its
+output register, and the top's part of them reached 737.7 ps and
+742.2 ps, so each has a budget of its own (745 ps and 750 ps) and the
+slice keeps 137 ps and 132 ps for the register and its pin. The other
+127 bits only pass the station's multiplexer, and the top's part of them
+reached 512.9 ps. The top's station registers are clocked after the
+slices' own, so the lower slices' shortest paths reach them early. Their
+minimum delay therefore is -70 ps, which holds the top's earliest
+requirement (-61.5 ps at SS and -31.3 ps at FF). Their budget of 550 ps
+leaves the slice 332 ps, so that its delay cells for the minimum fit. The
+valid and the route bit keep -25 ps, because the top's shortest paths of
+those bits pass the grant logic and took at least 17.2 ps at FF.
 
 A chain's last flop reaches the cluster's ``scan_out`` pin through the
-spine's buffers only, and that pin has 500 ps in ``func``. The slice's
-scan output budget is therefore the cluster's 500 ps plus up to 200 ps of
-those buffers and wire (156 ps on the routed cluster of run r14). It was
-450 ps until that run showed that it could not hold.
+spine's buffers only, and that pin has 500 ps in ``func``. The top's part
+reached 734.9 ps, so the slice's scan output budget is 740 ps. The
+readout registers sample ``sns_code`` up to 5.0 ps before the slice's
+mean at FF, so its minimum delay is -10 ps. The following table gives the
+slice budgets for ``func``.
+
+=======================================================  ==========  ===========  ===========  =================================================
+Slice ports                                              Input (ps)  Output (ps)  Min (ps)     Basis
+=======================================================  ==========  ===========  ===========  =================================================
+``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       475         none         0            cluster 410 + 65 side band
+``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       none        475          0            cluster 410 + 65 side band
+``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          430         none         0            cluster 365 + 65 side band
+``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          none        430          0            cluster 365 + 65 side band
+``spn_req_vld``                                          none        745          -25          up to 270 um of spine, station grant and setup
+``spn_req_flit[78]``                                     none        750          -25          as ``spn_req_vld``, through the station select
+``spn_req_flit``, other bits                             none        550          -70          spine wire and station multiplexer
+``spn_req_xc_crd``, ``spn_req_rs_crd``                   450         none         0            bottom station register and up to 270 um of spine
+``spn_rsp_vld``, ``spn_rsp_flit``                        350         none         0            response station register beside the slice
+``spn_rsp_crd``                                          none        450          -25          credit counter of the response station
+``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  350         none         0            configuration station beside the slice
+``sns_start``, ``sns_trim``                              400         none         0            readout registers in the spine
+``sns_code``, ``sns_valid``                              none        450          -10          readout registers in the spine
+``rst_n``                                                400         none         0            reset distribution register in the spine
+``scan_in``                                              400         none         0            setup cut at the cluster in ``func``
+``scan_out``                                             none        740          0            cluster's 500 and the spine's buffers
+=======================================================  ==========  ===========  ===========  =================================================
+
+The minimum column gives the minimum input or output delay. A negative
+minimum output delay asks the slice to hold its output that much longer,
+so with the 8 ps hold uncertainty a spine data bit changes no earlier than
+78 ps after the slice's mean clock arrival.
 
 11.3 Check on the routed cluster
 --------------------------------

@@ -30,7 +30,7 @@ sad_cluster_GROUTE_SCRIPTS := flow/sad_cluster/global_route.tcl flow/lib/clock_b
 
 # Detailed routing threads of each level. Each count is fixed, because the
 # router's result follows it.
-sad_slice_ROUTE_THREADS   := 8
+sad_slice_ROUTE_THREADS   := 12
 sad_cluster_ROUTE_THREADS := 14
 
 # Layout that each level hands on. The ECO stage (9_eco) stops in the

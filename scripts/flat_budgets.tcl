@@ -83,25 +83,44 @@ set period            [get_property [get_clocks clk] period]
 set setup_uncertainty 27.0
 set hold_uncertainty  8.0
 
+# A later budget on a port replaces an earlier one, as in the SDC, so each
+# port is judged against the last entry that names it
+set owner [dict create]
 dict for {interface bounds} $budgets {
     lassign $interface direction patterns
     if {![dict exists $bounds max] || ![dict exists $bounds min]} {
         cannot_run "$budget_sdc gives $patterns no -max or no -min delay"
     }
-    set limit       [dict get $bounds max]
-    set hold_limit  [dict get $bounds min]
-    set label [join [lmap pattern $patterns {string map {{[*]} {}} $pattern}] ","]
-    set worst_setup ""
-    set worst_hold  ""
-    set worst_own   ""
     foreach slice $slices {
-        lassign [dict get $register_means $slice] late_mean early_mean
         foreach pattern $patterns {
             set ports [get_pins -quiet $slice/$pattern]
             if {[llength $ports] == 0} {
                 cannot_run "$budget_sdc names $pattern, which is no port of $slice"
             }
             foreach port $ports {
+                dict set owner [get_full_name $port] $interface
+            }
+        }
+    }
+}
+
+dict for {interface bounds} $budgets {
+    lassign $interface direction patterns
+    set limit       [dict get $bounds max]
+    set hold_limit  [dict get $bounds min]
+    set label [join [lmap pattern $patterns {string map {{[*]} {}} $pattern}] ","]
+    set worst_setup ""
+    set worst_hold  ""
+    set worst_own   ""
+    set judged      0
+    foreach slice $slices {
+        lassign [dict get $register_means $slice] late_mean early_mean
+        foreach pattern $patterns {
+            foreach port [get_pins -quiet $slice/$pattern] {
+                if {[dict get $owner [get_full_name $port]] ne $interface} {
+                    continue
+                }
+                incr judged
                 set net [get_nets -quiet [get_full_name $port]]
                 if {[llength $net] == 0} {
                     cannot_run "no net behind [get_full_name $port]"
@@ -134,6 +153,9 @@ dict for {interface bounds} $budgets {
                 }
             }
         }
+    }
+    if {$judged == 0} {
+        cannot_run "every port of $label has a later budget in $budget_sdc"
     }
 
     # Setup against the budget at SS only, hold against the minimum delay at

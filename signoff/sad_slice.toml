@@ -51,10 +51,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.430]
 output_ns = [0.0, 0.430]
 
+# The least of the spine request's budgets. In the SDC the valid and the
+# route bit have 745 and 750 ps, and the other bits a minimum of -70 ps.
 [[timing.port]]
 name      = ["spn_req_vld", "spn_req_flit*"]
 modes     = ["func"]
-output_ns = [-0.025, 0.700]
+output_ns = [-0.025, 0.550]
 
 [[timing.port]]
 name      = ["spn_req_xc_crd", "spn_req_rs_crd"]
@@ -74,7 +76,7 @@ output_ns = [-0.025, 0.450]
 [[timing.port]]
 name      = ["sns_code*", "sns_valid"]
 modes     = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [-0.010, 0.450]
 
 [[timing.port]]
 name      = ["sns_start", "sns_trim*", "rst_n"]
@@ -90,7 +92,7 @@ input_ns  = [0.0, 0.400]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.740]
 
 [[timing.port]]
 name      = ["*"]

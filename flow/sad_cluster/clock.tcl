@@ -129,3 +129,27 @@ foreach station {u_xc_station u_rs_station} {
 # Chains restitched in clock tree order, as in the slice
 source flow/lib/scan_chains.tcl
 stitch_chains [flops_by_clock_tree {clk} $scan_stripe] $scan_ports
+
+# --------------------------------------------------------------------------
+# Side links
+# --------------------------------------------------------------------------
+
+# The mesh and MC inputs reach the slice pins through their port buffers
+# only. On placement estimates the hold repair put an HB4 cell (75 ps at
+# SS) on 28 of them, which took those inputs past the slice's input
+# budget, while the routed cluster held the other side inputs 27 ps past
+# hold at FF with the port buffer alone (run r27). Their nets are kept
+# out of repair, and sign-off times their hold.
+set side_inputs [get_ports {msh*_req_vld msh*_req_flit[*] msh*_rsp_crd mc*_req_crd mc*_rsp_vld mc*_rsp_flit[*]}]
+set side_nets {}
+foreach port $side_inputs {
+    set net [get_nets [get_full_name $port]]
+    lappend side_nets $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+            lappend side_nets [get_nets -of_objects $output]
+        }
+    }
+}
+set_dont_touch $side_nets
+puts "Side link nets kept out of repair: [llength $side_nets]"

@@ -1,6 +1,6 @@
 # ==========================================================================
 # sad_slice_budgets_tight.sdc
-# Slice budgets with the configuration input tightened
+# Slice budgets with two entries tightened
 # ==========================================================================
 
 source /opt/signoff/sdc.tcl
@@ -22,13 +22,21 @@ set_input_delay  {*}$outside -min 0   $mc_inputs
 set_output_delay {*}$outside -max 430 $mc_outputs
 set_output_delay {*}$outside -min 0   $mc_outputs
 
-# Spine request out and its credits from the bottom station. The top's
-# part of the spine route took 683.7 ps from slice 3 (run r20), so the
-# slice has 182 ps to its pin. The top's registers behind the spine pins
-# are clocked after the slices' own, so the slice holds its spine outputs
-# 25 ps past its mean clock arrival.
-set_output_delay {*}$outside -max 700 [get_ports {spn_req_vld spn_req_flit[*]}]
-set_output_delay {*}$outside -min -25 [get_ports {spn_req_vld spn_req_flit[*]}]
+# Spine request out and its credits from the bottom station. The valid
+# and the route bit (bit 78) steer the station's grant and take the top up
+# to 742 ps (run r27), so each has a budget of its own. The lower slices'
+# short paths reach the top's later-clocked station registers early, so
+# the other bits must not change before 78 ps after the slice's mean clock
+# arrival, and their maximum leaves room for the delay cells that this
+# takes.
+set spine_data [get_ports {spn_req_flit[*]}]
+set_output_delay {*}$outside -max 550 $spine_data
+set_output_delay {*}$outside -min -70 $spine_data
+set_output_delay {*}$outside -max 745 [get_ports spn_req_vld]
+set_output_delay {*}$outside -min -25 [get_ports spn_req_vld]
+# Tightened from 750 ps, below the top's part of the route bit
+set_output_delay {*}$outside -max 700 [get_ports {spn_req_flit[78]}]
+set_output_delay {*}$outside -min -25 [get_ports {spn_req_flit[78]}]
 set_input_delay  {*}$outside -max 450 [get_ports {spn_req_xc_crd spn_req_rs_crd}]
 set_input_delay  {*}$outside -min 0   [get_ports {spn_req_xc_crd spn_req_rs_crd}]
 
@@ -41,6 +49,7 @@ set_output_delay {*}$outside -min -25 [get_ports spn_rsp_crd]
 
 # Configuration broadcast
 set cfg_inputs [get_ports {cfg_vld cfg_commit cfg_addr[*] cfg_data[*]}]
+# Tightened from 350 ps, below the top's part of cfg_vld
 set_input_delay {*}$outside -max 150 $cfg_inputs
 set_input_delay {*}$outside -min 0   $cfg_inputs
 
@@ -48,10 +57,10 @@ set_input_delay {*}$outside -min 0   $cfg_inputs
 set_input_delay  {*}$outside -max 400 [get_ports {sns_start sns_trim[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {sns_start sns_trim[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {sns_code[*] sns_valid}]
-set_output_delay {*}$outside -min 0   [get_ports {sns_code[*] sns_valid}]
+set_output_delay {*}$outside -min -10 [get_ports {sns_code[*] sns_valid}]
 
 # Reset and scan, from registers and buffers in the spine
 set_input_delay  {*}$outside -max 400 [get_ports {rst_n scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {rst_n scan_in[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 740 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
