@@ -13,12 +13,14 @@ estimate_parasitics -placement
 source flow/$design/clock.tcl
 detailed_placement
 
-# Port budgets follow the tree, so the constraints are read again with it
+# Port budgets follow the tree, so the constraints are read again with it,
+# on wire estimates. Read on cell delays alone, the register taken as the
+# budgets' mean was 12 ps before the mean at FF (run r28).
 set clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80
 
 # The kit's HB delay cells, barred by the platform's *xp* rule, give hold

@@ -26,6 +26,11 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
+
+# Budgets' mean clock arrival on the extracted wires, as sign-off takes it
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
 source flow/lib/report.tcl
 report_stage final $build/6_final.rpt
 report_clock_skew > $build/6_final.rpt.skew

@@ -29,6 +29,10 @@ if {[file exists flow/$design/global_route.tcl]} {
     source flow/$design/global_route.tcl
 }
 
+# The budgets' mean clock arrival is taken again on the global routes
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
