@@ -60,6 +60,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set net [$bterm getNet]
+    if {[$net isDoNotTouch]} {
+        continue
+    }
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
     set nearest ""
     foreach iterm [$net getITerms] {
