@@ -77,43 +77,43 @@ $(BUILD)/$(1)/2_floorplan.odb: $(call stamp,$(BUILD)/$(1)/1_synth.v flow/lib/flo
 
 # Scan flops
 $(BUILD)/$(1)/3_scan.odb: $(call stamp,$(BUILD)/$(1)/2_floorplan.odb flow/lib/scan.tcl \
-		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/scan.tcl,$(BUILD)/$(1)/3_scan.log)
 
 # Power grid
 $(BUILD)/$(1)/4_pdn.odb: $(call stamp,$(BUILD)/$(1)/3_scan.odb flow/lib/pdn.tcl \
-		flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/pdn.tcl,$(BUILD)/$(1)/4_pdn.log)
 
 # Global placement and scan chains
 $(BUILD)/$(1)/5_1_global.odb: $(call stamp,$(BUILD)/$(1)/4_pdn.odb flow/lib/place.tcl \
-		flow/lib/scan_chains.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/lib/scan_chains.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/place.tcl,$(BUILD)/$(1)/5_1_global.log)
 
 # Repair and legal placement
 $(BUILD)/$(1)/5_2_placed.odb: $(call stamp,$(BUILD)/$(1)/5_1_global.odb flow/lib/repair.tcl flow/lib/fanout_tree.tcl \
-		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/repair.tcl,$(BUILD)/$(1)/5_2_placed.log)
 
 # Clock tree, setup and hold repair
 $(BUILD)/$(1)/6_clock.odb: $(call stamp,$(BUILD)/$(1)/5_2_placed.odb flow/lib/clock.tcl \
 		$($(1)_CLOCK_SCRIPTS) flow/lib/scan_chains.tcl \
-		flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/clock.tcl,$(BUILD)/$(1)/6_clock.log)
 
 # Global route
 $(BUILD)/$(1)/7_groute.odb: $(call stamp,$(BUILD)/$(1)/6_clock.odb flow/lib/global_route.tcl \
-		$($(1)_GROUTE_SCRIPTS) flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		$($(1)_GROUTE_SCRIPTS) flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/global_route.tcl,$(BUILD)/$(1)/7_groute.log)
 
 # Detailed route
 $(BUILD)/$(1)/8_route.odb: $(call stamp,$(BUILD)/$(1)/7_groute.odb flow/lib/route.tcl \
-		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	ROUTE_THREADS=$($(1)_ROUTE_THREADS) $$(call run_openroad,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/8_route.log)
 
 # Fill, final database, netlist and extracted timing
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(call stamp,$(BUILD)/$(1)/8_route.odb \
-		flow/lib/final.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC))
+		flow/lib/final.tcl flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/final.tcl,$(BUILD)/$(1)/6_final.log)
 
 # KLayout technology with the LEFs the layout was made with, by paths from
