@@ -197,7 +197,9 @@ memory-controller links 365 ps, spine links and ``throttle`` 500 ps, input
 and output, counted from the mean clock arrival at the registers. The
 mesh and memory-controller links pass between the cluster's side pins and
 the slice pins through one port buffer each, across a side band of
-6.912 um. The spine request route has exactly one register at the top,
+6.912 um. The cluster's flow keeps these nets out of its repair from the
+clock stage on, so no delay cell adds to the slice's input budget, and
+the slice meets hold on them for data at its own mean clock arrival. The spine request route has exactly one register at the top,
 the bottom station, and the path from an upper slice's spine pins to it is
 timed in one cycle.
 
@@ -216,11 +218,14 @@ An output's part is counted from the slice registers' late mean for setup
 and their early mean for hold, because the slice's own sign-off does not
 see the derate of the clock up to the slice. Setup is judged at SS against
 the budget, and hold at SS and FF against the budget's minimum delay. A
-miss fails the run. Given ``tests/cases/sad_slice_budgets_tight.sdc``
-instead, which lowers the configuration inputs' budget to 150 ps, the
-same check on runs r21 and r22 also failed that row (176.3 ps against
-150 ps) and counted 9 failures instead of 8, and on runs r25 and r27
-(177.6 ps against 150 ps) 8 instead of 7.
+port with a budget of its own, such as the spine request's route bit, is
+judged against the last budget that names it, as in the SDC. A miss fails
+the run. Given ``tests/cases/sad_slice_budgets_tight.sdc`` instead, which
+lowers the configuration inputs' budget to 150 ps and the route bit's to
+700 ps, the check on the sign-off results of runs r25 and r27 failed
+exactly those two rows (177.6 ps against 150 ps at ``cfg_vld`` and
+742.2 ps against 700 ps at bit 78), where the budgets of section 11.2
+passed.
 
 The following table gives the figures in ps, each the worst over the four
 slices, from the flat timing run on the sign-off results of runs r25 and

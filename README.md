@@ -165,10 +165,10 @@ content of one of its inputs changes. `make ci` takes about 10 minutes from
 a clean checkout. On 8 threads the slice's flow from synthesis to GDS takes
 about 60 minutes (detailed routing 52) and the cluster's about 100
 (detailed routing 65), in runs r21 and r22. On the machine of runs r25 to
-r27 the slice's detailed routing took 108 minutes on 8 threads and the
-cluster's 85 minutes on 14 (`sad_cluster_ROUTE_THREADS` in
-`mk/flow.mk`); each level's thread count is fixed, since the router's
-result follows it. There a whole sign-off run took 31 minutes for the
+r28 the slice's detailed routing took 108 minutes on 8 threads (r25) and
+77 on 12 (r28), and the cluster's 85 minutes on 14 (r27; the thread
+counts are in `mk/flow.mk`); each level's thread count is fixed, since the
+router's result follows it. There a whole sign-off run took 31 minutes for the
 cluster (r27) and 97 for the slice beside the cluster's detailed route
 (r25), and flat timing and the sensor checks about 25 more, so `make
 signoff` takes about six and a half hours from a clean checkout.
