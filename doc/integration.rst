@@ -228,38 +228,38 @@ exactly those two rows (177.6 ps against 150 ps at ``cfg_vld`` and
 passed.
 
 The following table gives the figures in ps, each the worst over the four
-slices, from the flat timing run on the sign-off results of runs r25 and
-r27. The slice column gives the longest time that the slice
-itself takes on the interface, behind or ahead of its pin, which together
-with the cluster's figure must fit in 882 ps (the period less
-uncertainty). The two worst figures of an interface need not come from the
-same port.
+slices, from the flat timing run on the sign-off results of run r28. The
+slice column gives the longest time that the slice itself takes on the
+interface, behind or ahead of its pin, which together with the cluster's
+figure must fit in 882 ps (the period less uncertainty). The two worst
+figures of an interface need not come from the same port.
 
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 Slice ports                                              Dir  Budget  Minimum  Setup at SS      Slice  Hold SS  Hold FF  Result
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
-``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        528.5 (slice 3)  345.2  21.3     13.2     setup missed
-``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        441.7 (slice 1)  197.3  17.2     0.5      met
-``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        483.1 (slice 3)  356.8  25.2     14.7     setup missed
-``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        396.0 (slice 1)  148.1  17.1     0.4      met
-``spn_req_vld``, ``spn_req_flit``                        out  700     -25      742.2 (slice 3)  165.8  -61.5    -31.3    both missed
-``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        295.2 (slice 2)  293.7  142.2    93.8     met
-``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        176.6 (slice 2)  473.0  46.2     26.3     met
-``spn_rsp_crd``                                          out  450     -25      320.0 (slice 3)  184.3  28.8     8.4      met
-``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        177.6 (slice 2)  307.7  17.0     7.7      met
-``sns_start``, ``sns_trim``                              in   400     0        207.1 (slice 3)  87.4   50.8     31.5     met
-``sns_code``, ``sns_valid``                              out  450     0        380.2 (slice 3)  151.3  9.6      -5.0     hold missed
-``rst_n``, ``scan_in``                                   in   400     0        199.2 (slice 2)  170.0  70.0     42.9     met
-``scan_out``                                             out  700     0        734.9 (slice 3)  168.6  83.9     49.9     setup missed
+``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        440.9 (slice 0)  345.7  17.2     10.9     met
+``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        451.7 (slice 1)  215.1  21.9     3.9      met
+``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        396.2 (slice 3)  386.3  17.1     12.5     met
+``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        405.9 (slice 1)  167.0  21.5     3.8      met
+``spn_req_flit``, all but bit 78                         out  550     -70      507.9 (slice 2)  324.3  -66.8    -43.6    met
+``spn_req_vld``                                          out  745     -25      735.5 (slice 2)  162.8  135.3    53.4     met
+``spn_req_flit[78]``                                     out  750     -25      754.6 (slice 2)  138.6  9.2      -0.3     setup missed
+``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        301.9 (slice 3)  245.0  130.3    98.4     met
+``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        166.9 (slice 2)  372.2  48.3     25.5     met
+``spn_rsp_crd``                                          out  450     -25      306.6 (slice 3)  171.8  35.6     10.4     met
+``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        186.7 (slice 3)  213.3  29.1     24.9     met
+``sns_start``, ``sns_trim``                              in   400     0        236.9 (slice 3)  97.4   36.0     22.8     met
+``sns_code``, ``sns_valid``                              out  450     -10      383.5 (slice 3)  158.6  18.3     0.6      met
+``rst_n``, ``scan_in``                                   in   400     0        189.1 (slice 3)  210.2  57.3     39.7     met
+``scan_out``                                             out  740     0        748.8 (slice 3)  153.4  78.5     42.8     setup missed
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 
-The whole paths meet setup, so the misses are misses of the split. The
-slice's own part of the mesh and MC inputs leaves room for the cluster's
-larger part, but on the spine request the worst part at the top (bit 78,
-the route bit that picks the station) and the worst part in the slice
-exceed 882 ps together, so no single budget for the whole bus can hold
-both. ``scan_in`` is not judged for setup, because the cluster cuts setup
-into it in ``func`` (specification section 8.4).
+The whole paths meet setup, so the two misses are misses of the split.
+The cluster's part of the route bit and of ``scan_out`` grew by 12.4 ps
+and 13.9 ps between the builds of r27 and r28, more than the margins that
+the budgets of section 11.2 of the specification left. ``scan_in`` is not
+judged for setup, because the cluster cuts setup into it in ``func``
+(specification section 8.4).
 
 The cluster's own budgets are counted, in the flat run as in the
 cluster's sign-off, from the register that the cluster's sign-off takes as
@@ -309,26 +309,26 @@ output path alone takes about 330 ps at SS.
 The flat timing run measures ``clk`` at every register of both levels with
 extracted parasitics, in ``func`` at SS and FF. The following table gives
 the late arrivals of the rising edge in ps, with the 5% derate, from the
-flat timing run on runs r25 and r27. The SRAMs are left out, as the port
+flat timing run on run r28. The SRAMs are left out, as the port
 budgets' mean clock arrival leaves macros out.
 
 =========================  ======  ========  =======  =======  ========  =======  =======
 Registers                  Count   First SS  Last SS  Mean SS  First FF  Last FF  Mean FF
 =========================  ======  ========  =======  =======  ========  =======  =======
-top level                  6,340   145.8     556.9     508.4   94.4      362.4    316.1
-``u_slice0``               8,151   455.5     530.7     496.2   277.3     322.4    300.5
-``u_slice1``               8,151   463.8     539.0     504.5   281.4     326.5    304.7
-``u_slice2``               8,151   458.8     534.0     499.6   291.2     336.3    314.4
-``u_slice3``               8,151   456.5     531.8     497.3   289.2     334.3    312.5
-both levels                38,944  145.8     556.9     500.9   94.4      362.4    309.3
-both, without the divider  38,942  441.5     556.9             272.9     362.4
+top level                  6,340   144.2     574.3     507.2   93.0      376.8    316.7
+``u_slice0``               8,151   458.1     540.7     502.0   277.2     331.8    303.6
+``u_slice1``               8,151   468.8     551.4     512.8   283.2     337.8    309.6
+``u_slice2``               8,151   459.7     542.3     503.6   289.9     344.5    316.3
+``u_slice3``               8,151   457.6     540.1     501.5   288.1     342.7    314.6
+both levels                38,944  144.2     574.3     505.3   93.0      376.8    312.0
+both, without the divider  38,942  449.6     574.3             276.5     376.8
 =========================  ======  ========  =======  =======  ========  =======  =======
 
 The divider's flop is the first register, because it is clocked from the
 port through a delay chain of its own (section 4.1). Without it, ``clk``
-spreads over 115.4 ps at SS and 89.5 ps at FF. Inside each slice the
-spread is 75.3 ps at SS and 45.1 ps at FF, and the slices' means lie
-within 13 ps of the top's own at SS, where run r20 had them 40 to 50 ps
+spreads over 124.6 ps at SS and 100.3 ps at FF. Inside each slice the
+spread is 82.6 ps at SS and 54.6 ps at FF, and the slices' means lie
+within 6 ps of the top's own at SS, where run r20 had them 40 to 50 ps
 before it.
 
 4.3 Sensor clock phase
@@ -337,36 +337,37 @@ before it.
 ``clk_sns`` rises with every eighth rising edge of ``clk``. The following
 table gives both clocks' late arrivals in ps at each slice's pins, taken
 at the first cell behind each pin, and the phase of ``clk_sns`` after
-``clk``, from the flat timing run on runs r25 and r27.
+``clk``, from the flat timing run on run r28.
 
 ============  ==========  ==============  ========  ==========  ==============  ========
 Slice         ``clk`` SS  ``clk_sns`` SS  Phase SS  ``clk`` FF  ``clk_sns`` FF  Phase FF
 ============  ==========  ==============  ========  ==========  ==============  ========
-``u_slice0``  206.2       409.7           203.5     127.8       245.0           117.3
-``u_slice1``  214.5       409.4           194.9     131.9       244.8           112.9
-``u_slice2``  209.6       405.0           195.5     141.6       241.6           100.0
-``u_slice3``  207.4       404.9           197.5     139.7       241.5           101.8
+``u_slice0``  231.7       415.0           183.4     142.5       246.8           104.3
+``u_slice1``  242.3       414.5           172.2     148.5       246.3           97.9
+``u_slice2``  233.3       409.4           176.1     155.2       242.8           87.6
+``u_slice3``  231.2       409.3           178.1     153.5       242.7           89.2
 ============  ==========  ==============  ========  ==========  ==============  ========
 
-``clk_sns`` reaches the four slices within 4.8 ps of each other at SS. The
+``clk_sns`` reaches the four slices within 5.7 ps of each other at SS. The
 global route stage moves each slice's ``clk_sns`` pin with its ``clk`` pin
-in steps of one buffer, so the phase differs by up to 8.6 ps between the
+in steps of one buffer, so the phase differs by up to 11.2 ps between the
 slices at SS.
 
 The slice alone times both pins at the same instant, so a scan chain link
 from a ``clk`` flop into a ``clk_sns`` flop loses the phase in flat timing.
 The only such link runs from ``u_request.rule_limit[424]`` into
-``sensor_trim[1]``. On r27 it meets hold at FF in ``shift`` by 7.4 ps in
-slice 0, where r23 read it 2.2 ps short. With the phase at the pin within
-1 ps of r23's, the capture flop's ``clk_sns`` arrives 9.1 ps earlier
-(289.4 ps against 298.5 ps), inside the slice's own tree, whose delay
-follows the slew at its pin. The slice itself therefore carries no margin
-for the phase. Its ECO stage repairs these links in ``shift`` against a
-hold uncertainty of 250 ps, which is the mode's 8 ps plus a phase of
-203 ps and one buffer step of 38 ps, and in run r25 put three delay cells
-on the link, but the stage stopped in its detailed route, so the slice
-that is handed on does not carry them. Links the other way gain the
-phase.
+``sensor_trim[1]``. It met hold at FF in ``shift`` by 7.4 ps on r27, and on
+r28 it is not among the five worst hold endpoints. The slice itself
+carries no margin for the phase. Links the other way gain the phase.
+
+In ``shift`` the test mux brings ``clk`` to the ``clk_sns`` pins without
+the phase of ``func``, and the readout's registers drive ``sns_start`` and
+``sns_trim`` from the core clock's tree. The slice's shift constraints
+count these inputs from its core clock's mean, which comes after its short
+``clk_sns`` tree has clocked the retiming flops, so the slice holds
+nothing for this case. On r28 the paths into slice 1's ``sns_start`` and
+slice 0's ``sns_trim[7]`` miss hold at FF by 2.6 ps and 0.3 ps in the
+cluster's sign-off and by 5.4 ps and 4.2 ps flat.
 
 5 Flat timing reports
 =====================
@@ -386,28 +387,28 @@ section 4 (``clocks_SS.rpt`` and ``clocks_FF.rpt``) and the budget table of
 section 3.2 (``budgets.rpt``).
 
 The following table gives the worst slack in ps of the flat timing run on
-the sign-off results of runs r25 and r27, whose excerpts are kept in
-``runs/r27_flat_timing/``. The sensor rows are the readout's registers to
+the sign-off results of run r28, whose excerpts are kept in
+``runs/r28_flat_timing/``. The sensor rows are the readout's registers to
 the slice ports, the retiming flops to the sensor's pins (60 ps setup and
 30 ps hold) and the sensor's code to its capture registers.
 
 ==============  =============  ============  =============  ============  ==============  =============  ==============  =============
 Paths           func SS setup  func SS hold  func FF setup  func FF hold  shift SS setup  shift SS hold  shift FF setup  shift FF hold
 ==============  =============  ============  =============  ============  ==============  =============  ==============  =============
-all             0.1            20.2          141.5          2.8           853.8           26.7           880.5           2.8
-sensor ports    527.9          21.5          643.9          10.4          4598.7          61.4           4736.5          18.4
-sensor pins     6877.4         77.7          7029.5         23.8          4605.4          77.7           4757.5          23.8
-sensor code     327.4          116.1         536.0          50.1          4418.4          116.1          4627.0          50.1
-spine, slice 2  0.1            68.0          332.0          36.7          4091.1          68.0           4423.0          36.7
-spine, slice 3  38.0           97.5          340.9          62.2          4129.0          97.5           4431.9          62.2
+all             14.9           8.8           138.1          1.3           854.0           29.2           880.7           -5.4
+sensor ports    491.7          8.8           605.5          4.9           4580.0          29.2           4714.5          -5.4
+sensor pins     6881.8         78.5          7031.8         24.3          4609.8          78.5           4759.8          24.3
+sensor code     326.8          119.0         538.6          51.9          4417.8          119.0          4629.6          51.9
+spine, slice 2  16.5           219.8         309.6          124.4         4107.5          219.8          4400.6          124.4
+spine, slice 3  36.8           202.5         342.2          138.8         4127.8          202.5          4433.2          138.8
 ==============  =============  ============  =============  ============  ==============  =============  ==============  =============
 
-Setup and hold are met in both modes at both corners, and the sensor's
-sampled interface meets setup and hold. The worst setup path in ``func``
-at SS runs from slice 2's spine request into the enable of a clock gate
-of an RS station queue entry, at +0.1 ps. The run
-counts 7 failures, all of them budget misses of section 3.2, which stand
-in ``signoff/pending``.
+Setup and hold are met in ``func`` at both corners and setup in ``shift``.
+Hold in ``shift`` at FF misses by 5.4 ps on the readout's paths into the
+slices' ``sns_start`` and ``sns_trim`` pins (section 4.3). The run counts
+4 failures: that miss, which fails both the overall and the sensor ports
+rows, and two budget misses of section 3.2. They stand in
+``signoff/pending``.
 
 6 Power
 =======

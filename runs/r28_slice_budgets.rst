@@ -138,3 +138,108 @@ moved out of the build folder and the simulation run again on the final
 netlist. DRC at the further seeds 2 and 3 was started and stopped to
 leave the cores to the cluster's detailed route, so it was not run on
 this slice.
+
+5 Cluster results
+=================
+
+The cluster was rebuilt from its scan stage on the slice's new views (its
+netlist and floorplan database were unchanged). Its clock stage kept the
+1,568 side-link nets out of repair and put in 405 hold buffers (465 in
+r27). The detailed route ended with 0 violations after 5,665 s at
+22.8 GB on 14 threads. The following table compares the flow's figures
+with r27.
+
+=================================  ==============  ==============
+Figure                             r27             r28
+=================================  ==============  ==============
+Global route setup (ps)            +3.3            +19.7
+Global route hold SS / FF (ps)     +24.2 / +14.3   +33.7 / +14.7
+Final setup (ps)                   +4.9            +25.4
+Final hold SS / FF (ps)            +26.7 / +2.8    +29.6 / +1.3
+Logic cells                        25,625          25,212
+Delay cells (HB1 to HB4)           617             490
+=================================  ==============  ==============
+
+The first whole sign-off run failed on one item, hold in ``shift`` at FF:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 408 s
+           fail hold/shift/FF: -0.002581 ns (at least 0), sns_start_reg/QN to u_slice1/sns_start; 2 of 20467 endpoints miss, by 0.002868 ns in all
+
+The readout's ``sns_start`` register drives the four slices' pins through
+one inverter, and the slice's Liberty view at FF asks 35.4 ps of hold at
+that pin after its ``clk_sns`` pin. In ``shift`` the test mux brings the
+core clock to ``clk_sns`` at 260.2 ps, and the data leaves at 293.5 ps,
+2.6 ps short. The second path is ``sns_trim[7]`` into slice 0 (-0.3 ps).
+The slice's shift constraints count the input's minimum delay from the
+core clock's mean, which comes after its short ``clk_sns`` tree has
+clocked the sensor's retiming flops, so the slice holds nothing for this
+phase, and the cluster's flow repairs shift hold only in its ECO stage.
+The miss stands in ``signoff/pending``.
+
+Every other check passed. The following table compares the sign-off
+figures with r27.
+
+=====================================  ================  ================
+Figure (sign-off)                      r27               r28
+=====================================  ================  ================
+Setup, func SS (ps)                    +9.3              +25.4
+Hold, func SS / FF (ps)                +26.7 / +2.8      +15.8 / +1.3
+Hold, shift FF (ps)                    +2.8              -2.6
+Setup, shift SS (ps)                   +2,053.4          +2,100.4
+Port skew, func SS (ps)                33.9              31.5
+IR drop VDD / VSS                      0.85% / 0.86%     0.85% / 0.86%
+DRC markers judged (stock)             0 (141,900)       0 (141,468)
+Power (mW)                             112.09            111.45
+=====================================  ================  ================
+
+6 Flat timing
+=============
+
+Flat timing ran on the netlists and parasitics of the r28 sign-off runs
+(the cluster's first run). The following table compares it with the run
+on r25 and r27 (slack in ps, the worst over all paths).
+
+=====================  ==============  ==============
+Mode and corner        r25 and r27     r28
+=====================  ==============  ==============
+func SS setup          +0.1            +14.9
+func SS hold           +20.2           +8.8
+func FF hold           +2.8            +1.3
+shift SS setup         +853.8          +854.0
+shift FF hold          +2.8            -5.4
+Slice budget misses    7               2
+=====================  ==============  ==============
+
+The mesh and MC inputs now take at most 440.9 ps and 396.2 ps at the top,
+and the spine data bits 507.9 ps, with a minimum of -66.8 ps at SS
+against -70 ps. Two budgets miss:
+
+.. code-block:: text
+
+   FAIL budget of spn_req_flit[78]: 754.6 ps at u_slice2/spn_req_flit[78] against 750 ps at SS
+   FAIL budget of scan_out: 748.8 ps at u_slice3/scan_out[3] against 740 ps at SS
+
+The cluster's part of both grew between the builds (by 12.4 ps on the
+route bit and 13.9 ps on ``scan_out``), more than the margins of 7.8 ps
+and 5.1 ps that the budgets left, while the whole paths meet setup. The
+shift hold miss is the sign-off miss of section 5, 2.8 ps worse flat,
+which is the difference between a block timed alone and timed flat that
+the slice leaves no margin for. The excerpts of this run are in
+``runs/r28_flat_timing/``.
+
+7 Not run and open
+==================
+
+* The cluster's ``shift`` hold at the sensor's start and trim pins: the
+  slice's shift constraints should count ``sns_start`` and ``sns_trim``
+  from the sensor clock's phase at its pins, so that the slice holds them
+  itself, or the cluster's flow should repair shift hold on these paths
+  before routing. Either needs another build of the level it changes.
+* The route bit and ``scan_out`` budgets need a margin for the cluster's
+  variation between builds, and with it the slice's own part must
+  shrink, since the whole path has about 15 ps to share.
+* DRC at further seeds was not run on either level of r28.
+* The ECO stage was not run. Its incremental detailed route has not yet
+  run through on either level.

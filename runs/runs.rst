@@ -50,6 +50,8 @@ r27    both         flat timing     +0.1      --        +20.2 / +2.8    --      
 r28    sad_slice    global route    -27.1     -98.7     +37.8 / +0.6    --        --     58.6%           r28_slice_budgets.rst
 r28    sad_slice    global route    +0.2      0         +38.5 / -4.2    --        --     58.7%           r28_slice_budgets.rst
 r28    sad_slice    sign-off        +1.7      0         +30.6 / +9.3    0         0      58.8%           r28_slice_budgets.rst
+r28    sad_cluster  sign-off        +25.4     0         +15.8 / -2.6    0         0      69.4%           r28_slice_budgets.rst
+r28    both         flat timing     +14.9     --        +8.8 / -5.4     --        --     --              r28_slice_budgets.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

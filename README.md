@@ -15,24 +15,25 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of run r27 (196.416 x 336.192 um): the
+The picture is the routed cluster of run r28 (196.416 x 336.192 um): the
 four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
-slice is in `runs/img/sad_slice_routed.png` (run r21).
+slice is in `runs/img/sad_slice_routed.png` (run r28).
 
-**Status: not signed off.** Each level's whole sign-off run gives SIGNOFF
-PASS: the slice in run r25 (29 checks, rebuilt from an empty build folder
-with r21's figures, DRC clean at two further seeds) and the cluster in run
-r27 (30 checks) with that slice. Run r27 repairs the cluster's slew on
-global routes at a margin that covers the routed wire of the stations'
-select nets, which closed the last miss of r24 and r26. The project's own
-checks pass on these databases but one: flat timing across both levels
-meets setup and hold in both modes at SS and FF, but the slice budgets do
-not hold on the routed cluster (seven items), so the slices must be built
-again to budgets derived from the routed cluster. That miss stands in
-`signoff/pending` with its figures. The ECO stage on the routed databases
-still stops in the slice's detailed route (runs r16 and r25), so both
-levels hand on their final stage, and release 1.0 is not made.
+**Status: not signed off.** In run r28 the slice was rebuilt to port
+budgets derived again from the routed cluster of r27, and the cluster on
+the new slice. The slice's whole sign-off run gives SIGNOFF PASS (29
+checks). The cluster's misses one item: hold in `shift` at FF, by 2.6 ps
+on the path from the readout's `sns_start` register into slice 1 (and
+0.3 ps on one `sns_trim` bit), which stands in `signoff/pending`. Flat
+timing meets setup and hold in `func` at SS and FF and misses that shift
+path by 5.4 ps. All slice budgets but two now hold on the routed cluster,
+against seven misses before: the spine request's route bit and
+`scan_out` exceed theirs by 4.6 ps and 8.8 ps. The last pair of builds in
+which both levels passed is r25 and r27 (commits `88dde3f` and
+`2ba6e42`). The ECO stage on the routed databases still stops in the
+slice's detailed route (runs r16 and r25), so both levels hand on their
+final stage, and release 1.0 is not made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -42,35 +43,35 @@ checks' reset condition (r14).
 ## Targets and results
 
 The figures come from the runs named in the last column (records in
-`runs/`), built at commits `470817f` (r21 to r23), `88dde3f` (r25) and
-`2ba6e42` (r27). "Sign-off" marks a figure of the
+`runs/`), built at commits `470817f` (r21 and r22) and, for r28,
+`3604064` (slice) and `6c331cc` (cluster). "Sign-off" marks a figure of the
 sign-off command's own run, with parasitics that it extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 909 ps at SS | setup slack +13.9 ps (sign-off) | r21 |
-| Hold, slice | SS and FF | +34.1 ps at SS, +9.7 ps at FF (sign-off) | r21 |
-| Core clock, cluster | 909 ps at SS | setup slack +9.3 ps (sign-off) | r27 |
-| Hold, cluster | SS and FF | +26.7 ps at SS, +2.8 ps at FF (sign-off) | r27 |
-| Scan shift | 200 MHz | setup +853.8 ps (slice) and +2,053.4 ps (cluster) at SS; hold as in func (sign-off) | r21, r27 |
+| Core clock, slice | 909 ps at SS | setup slack +1.7 ps (sign-off) | r28 |
+| Hold, slice | SS and FF | +30.6 ps at SS, +9.3 ps at FF (sign-off) | r28 |
+| Core clock, cluster | 909 ps at SS | setup slack +25.4 ps (sign-off) | r28 |
+| Hold, cluster | SS and FF | +15.8 ps at SS, +1.3 ps at FF in `func`; -2.6 ps at FF in `shift`, missed (sign-off) | r28 |
+| Scan shift | 200 MHz | setup +854.0 ps (slice) and +2,100.4 ps (cluster) at SS; hold as in `func` but for the cluster's miss above (sign-off) | r28 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
-| Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.5% routed | r21 |
+| Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r28 |
 | Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r22 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
 | SLVT share | at most 35% | 1.1% of cells in the slice, 1.7% of the cluster's own, 1.2% flat | `check_vt.tcl` on r21 and r22 |
-| Static IR drop, slice | 1.0% per rail | 0.86% VDD, 0.63% VSS (sign-off) | r21 |
-| Static IR drop, cluster | 2.0% per rail | 0.85% VDD, 0.86% VSS (sign-off, each slice one load) | r27 |
-| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r21 and r25 |
+| Static IR drop, slice | 1.0% per rail | 0.68% VDD, 0.50% VSS (sign-off) | r28 |
+| Static IR drop, cluster | 2.0% per rail | 0.85% VDD, 0.86% VSS (sign-off, each slice one load) | r28 |
+| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r25 and r28 |
 | Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.308% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r27 |
 | Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.458% VSS at the worst of the four sensors | `check_instances.tcl` on r25 and r27 |
 | Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r25 and r27 |
 | Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r21 |
 | Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r22 |
-| Power | | slice 26.31 mW, cluster 112.09 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r21, r27 |
-| Flat timing | no violation, both modes, SS and FF | setup and hold met in both modes at SS and FF (+0.1 ps setup in func at SS, +2.8 ps hold at FF); seven slice budget items missed | r27 |
-| Sign-off | SIGNOFF PASS at both levels | slice: PASS (28 checks in r21, 29 in r25); cluster: PASS (30 checks) | r21, r25, r27 |
+| Power | | slice 26.17 mW, cluster 111.45 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r28 |
+| Flat timing | no violation, both modes, SS and FF | `func` met at SS and FF (+14.9 ps setup at SS, +1.3 ps hold at FF); `shift` hold -5.4 ps at FF on the readout's `sns_start` path; two slice budget items missed by 4.6 and 8.8 ps | r28 |
+| Sign-off | SIGNOFF PASS at both levels | slice: PASS (29 checks); cluster: one hold item in `shift` missed, 28 checks passed | r28 |
 
 The project's own simulations passed on the routed netlists of r25 and
 r27: the scan shift simulation through all four chains of the slice
@@ -95,35 +96,37 @@ of r18 and r20 closed by r22 and r23: hold at FF, the slew and load of
 hold repair's delay cells, the divider flop's port skew in `shift` (its
 scan enable is `test_mode`, DR-19), the clock pin's slew, and the offset
 of about 45 ps between the slices' registers and the top's, which the
-global route stage now balances on global routes.
+global route stage now balances on global routes. Closed in r28: five of
+the seven slice budget misses (the mesh and MC inputs, the spine
+request's valid and data bits, `sns_code`), by budgets derived again from
+the routed cluster and by keeping the cluster's side-link nets out of
+hold repair, and the flow's reference register for the budgets' mean,
+which it now takes on wire estimates as sign-off does.
 
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
-* flat timing: the slice budgets do not hold on the routed cluster (mesh
-  and MC inputs, the spine request, `scan_out` and `sns_code`), while the
-  whole paths meet setup and hold (r23, r27). On the mesh and MC inputs
-  the cluster's hold repair puts a 75 ps delay cell at each side pin,
-  which the budgets' derivation does not count; on the spine request and
-  `scan_out` the worst parts at the top and in the slice exceed 882 ps
-  together, so no single budget for the bus holds both. The slices must be
-  built again to budgets derived from the routed cluster, and the cluster
-  on them;
-* the scan chain link from a `clk` flop into the `clk_sns` flop
-  `sensor_trim[1]` meets hold at FF in `shift` by 7.4 ps on r27 (2.2 ps
-  short on r23), with no margin in the slice for the sensor clock's phase
-  at its pins (integration notes, section 4.3);
-* the flow reads its SDC before any parasitics exist, so the register
-  that it takes as the mean for the port budgets at global route and
-  later is about 50 ps off sign-off's (r22, section 5);
+* hold in `shift` at FF from the readout into the slices' `sns_start`
+  and `sns_trim` pins: -2.6 ps at sign-off and -5.4 ps flat (r28). The
+  slice's shift constraints count these inputs from the core clock's
+  mean, not from the sensor clock's phase at its pins, so the slice holds
+  nothing for it, and the cluster's flow repairs shift hold only in its
+  ECO stage (r28 record, section 7). The scan chain link into the
+  `clk_sns` flop `sensor_trim[1]`, 7.4 ps on r27, is not among the five
+  worst hold endpoints of r28;
+* flat timing: the budgets of the spine request's route bit and
+  `scan_out` miss by 4.6 ps and 8.8 ps, since the cluster's part of them
+  grew by about 13 ps between builds, while the whole paths meet setup
+  (r28). The other budgets, derived again in r28 from the routed cluster
+  of r27, hold, where seven items had missed on r25 and r27;
 * the ECO stage's incremental detailed route works over the whole die and
   stopped on DRT-1231 at the slice (r16, and r25 with four nets to
   route), on a pin far from every change, so no level hands on an ECO
   database; the cluster's slew is now repaired on global routes (r27);
-* hand-off release 1.0 is not made, since the flat timing run fails and
-  `make signoff` has not been run from a clean checkout; `make handoff`
-  built the hand-off folder from the results of r25 and r27;
-  `make handoff` builds the hand-off folder from the current results;
+* hand-off release 1.0 is not made, since the cluster's sign-off and the
+  flat timing run fail and `make signoff` has not been run from a clean
+  checkout; `make handoff` built the hand-off folder from the results of
+  r25 and r27 and was not run on r28;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
