@@ -153,7 +153,7 @@ the Liberty views carry for timing.
 
 ``make check-instances`` reports every sensor and SRAM instance of the
 four slices as placed in the cluster (R0 and MY). The following table
-gives its figures for the sensors on runs r25 and r27: the objects of
+gives its figures for the sensors on run r28: the objects of
 either level inside the keep-out, the pins reached, the supply vias on the
 rail with the fewest, and the static drop at the sensor's supply pins in
 percent of 0.70 V, as the slice's share (limit 0.3%) plus the cluster's
@@ -163,14 +163,19 @@ sensor-grid``), against 1.0% in all.
 ==========  ===========  ============  ====  ====  =================  =================
 Instance    Orientation  Cells, wires  Pins  Vias  VDD drop           VSS drop
 ==========  ===========  ============  ====  ====  =================  =================
-u_slice0    R0           0, 0          21    1     0.137+0.519=0.656  0.150+0.308=0.458
-u_slice1    MY           0, 0          21    1     0.137+0.517=0.654  0.150+0.305=0.456
-u_slice2    R0           0, 0          21    1     0.137+0.482=0.619  0.150+0.256=0.407
-u_slice3    MY           0, 0          21    1     0.137+0.478=0.615  0.150+0.251=0.401
+u_slice0    R0           0, 4          21    1     0.137+0.517=0.654  0.150+0.306=0.457
+u_slice1    MY           0, 4          21    1     0.137+0.515=0.652  0.150+0.304=0.455
+u_slice2    R0           0, 4          21    1     0.137+0.481=0.618  0.150+0.255=0.406
+u_slice3    MY           0, 4          21    1     0.137+0.476=0.613  0.150+0.250=0.401
 ==========  ===========  ============  ====  ====  =================  =================
 
-Every instance meets its drop limits and has no cell or signal wire in
-its keep-out, and the check passes. On r21 and r22 it failed at each
+Every instance meets its drop limits and has no cell in its keep-out,
+but the check fails on r28 at each instance on four wire shapes of the
+slice's ``sensor_trim[3]``. Two M4 segments of that net reach 24 nm inside
+the sensor's pin edge, away from its pins, in the 0.144 um strip along
+that edge that the sensor's LEF leaves open on M4 for pin access, and the
+check allows M4 only within 0.05 um of a pin. The check passed on r25 and
+r27, whose slice route kept to the pins. On r21 and r22 it failed at each
 instance on one wire of the sensor's own ``sensor_code[3]`` net, which it
 took for M4 over the body beyond the 0.05 um around the pin that it allows
 for pin access. The shape is the V4 at the pin of section 2.1, whose

@@ -229,8 +229,40 @@ which is the difference between a block timed alone and timed flat that
 the slice leaves no margin for. The excerpts of this run are in
 ``runs/r28_flat_timing/``.
 
-7 Not run and open
+7 Own checks on the cluster
+===========================
+
+The cluster's checks ran on r28 after its first sign-off run.
+
+=========================  ========  =========================================================
+Check                      Verdict   Figure
+=========================  ========  =========================================================
+``sensor-grid``            pass      0.517% VDD, 0.306% VSS at the straps over the worst sensor
+``check-instances``        fail      four shapes of ``sensor_trim[3]`` over each sensor
+``check-vt``               pass      SLVT 1.2% (slice), 1.6% (cluster's own), 1.3% flat
+``check-floorplan``        pass      18 chains, on the second run
+``reset-sim``              pass      no control output unknown after 16 reset cycles
+=========================  ========  =========================================================
+
+The instance check's misses are M4 wire of the slice's ``sensor_trim[3]``
+route. Two segments, at y 102.82 um and 103.78 um in the slice, end 24 nm
+inside the sensor's pin edge, where an M5 jog along the edge drops to M4.
+The sensor's LEF obstructs M4 over the body but for a 0.144 um strip along
+the pin edge, and the router used that strip away from the pins. The
+obstruction should leave openings only at the pins, which changes the
+sensor view and so takes another slice build.
+
+The floorplan check first failed on chain 17 after 198 flops, since its
+search for the next scan input went 8 cells deep, and the hop from
+``cfg_data[254]_reg`` to the RS station crosses 8 long-wire buffers up the
+spine. The search now goes 32 deep, and the second run passed with both
+of the cluster's chains at 3,170 flops. No chain broken on purpose was
+tried after this change.
+
+8 Not run and open
 ==================
+
+* The sensor's wire keep-out, as in section 7.
 
 * The cluster's ``shift`` hold at the sensor's start and trim pins: the
   slice's shift constraints should count ``sns_start`` and ``sns_trim``

@@ -863,7 +863,8 @@ if {$plain > 0} {
 # slice from its scan_in[j] to its scan_out[j], to a scan_out port. Scan
 # outputs also drive functional logic, and hold buffers may sit between a
 # QN and the next SI, so each step searches through buffers and inverters
-# for the nearest SI, slice scan input or scan_out port.
+# for the nearest SI, slice scan input or scan_out port. A hop across the
+# spine took 8 long-wire buffers (run r28), so the search goes 32 deep.
 proc single_output {inst} {
     set inputs 0
     set output "NULL"
@@ -882,7 +883,7 @@ proc single_output {inst} {
 
 proc chain_step {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
         set next {}
         foreach here $front {
             foreach out [$here getBTerms] {

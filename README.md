@@ -60,25 +60,24 @@ sign-off command's own run, with parasitics that it extracted.
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r28 |
 | Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r22 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 1.1% of cells in the slice, 1.7% of the cluster's own, 1.2% flat | `check_vt.tcl` on r21 and r22 |
+| SLVT share | at most 35% | 1.2% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r28 |
 | Static IR drop, slice | 1.0% per rail | 0.68% VDD, 0.50% VSS (sign-off) | r28 |
 | Static IR drop, cluster | 2.0% per rail | 0.85% VDD, 0.86% VSS (sign-off, each slice one load) | r28 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r25 and r28 |
-| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.308% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r27 |
-| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.458% VSS at the worst of the four sensors | `check_instances.tcl` on r25 and r27 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r25 and r27 |
+| Sensor supply drop, cluster share | 0.7% | 0.517% VDD, 0.306% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r28 |
+| Sensor supply drop, both levels | 1.0% | 0.654% VDD, 0.457% VSS at the worst of the four sensors | `check_instances.tcl` on r28 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell in any keep-out; missed on wires: two M4 segments of `sensor_trim[3]` reach 24 nm inside each sensor's pin edge | `check_instances.tcl` on r28 |
 | Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r21 |
 | Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r22 |
 | Power | | slice 26.17 mW, cluster 111.45 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r28 |
 | Flat timing | no violation, both modes, SS and FF | `func` met at SS and FF (+14.9 ps setup at SS, +1.3 ps hold at FF); `shift` hold -5.4 ps at FF on the readout's `sns_start` path; two slice budget items missed by 4.6 and 8.8 ps | r28 |
 | Sign-off | SIGNOFF PASS at both levels | slice: PASS (29 checks); cluster: one hold item in `shift` missed, 28 checks passed | r28 |
 
-The project's own simulations passed on the routed netlists of r25 and
-r27: the scan shift simulation through all four chains of the slice
-(2,040 flops each) and through all 18 chains of the cluster with the
-routed slice linked in, and the four-state reset simulation of the
-cluster with the routed slice linked in. The floorplan and Vt checks pass
-on both routed levels.
+The project's own checks on r28: the scan shift simulation through all
+four chains of the slice and the four-state reset simulation of the
+cluster with the routed slice linked in passed, as did the floorplan and
+Vt checks of both levels and the slice's sensor drop. The instance check
+fails on the sensor's wire keep-out (see the open list).
 
 ## Closed and open
 
@@ -106,6 +105,11 @@ which it now takes on wire estimates as sign-off does.
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
+* the sensor's wire keep-out: in the slice of r28 the route of
+  `sensor_trim[3]` puts two M4 segments 24 nm inside the sensor's pin
+  edge, away from its pins, in the 0.144 um strip along that edge that the
+  sensor's LEF leaves open on M4 for pin access; the obstruction must
+  leave openings at the pins only, which takes another slice build (r28);
 * hold in `shift` at FF from the readout into the slices' `sns_start`
   and `sns_trim` pins: -2.6 ps at sign-off and -5.4 ps flat (r28). The
   slice's shift constraints count these inputs from the core clock's
