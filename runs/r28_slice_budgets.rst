@@ -178,8 +178,10 @@ clocked the sensor's retiming flops, so the slice holds nothing for this
 phase, and the cluster's flow repairs shift hold only in its ECO stage.
 The miss stands in ``signoff/pending``.
 
-Every other check passed. The following table compares the sign-off
-figures with r27.
+Every other check passed. A second whole run, with the miss listed in
+``signoff/pending``, judged the record and gave SIGNOFF OPEN with 29
+checks passed and ``slack`` open. The following table compares the
+sign-off figures with r27.
 
 =====================================  ================  ================
 Figure (sign-off)                      r27               r28
@@ -242,6 +244,7 @@ Check                      Verdict   Figure
 ``check-vt``               pass      SLVT 1.2% (slice), 1.6% (cluster's own), 1.3% flat
 ``check-floorplan``        pass      18 chains, on the second run
 ``reset-sim``              pass      no control output unknown after 16 reset cycles
+``scan-sim``               pass      18 chains, 38,980 flops with the slices, 3,370 cycles
 =========================  ========  =========================================================
 
 The instance check's misses are M4 wire of the slice's ``sensor_trim[3]``

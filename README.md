@@ -25,7 +25,9 @@ budgets derived again from the routed cluster of r27, and the cluster on
 the new slice. The slice's whole sign-off run gives SIGNOFF PASS (29
 checks). The cluster's misses one item: hold in `shift` at FF, by 2.6 ps
 on the path from the readout's `sns_start` register into slice 1 (and
-0.3 ps on one `sns_trim` bit), which stands in `signoff/pending`. Flat
+0.3 ps on one `sns_trim` bit), which stands in `signoff/pending`, so its
+whole run gives SIGNOFF OPEN (29 checks passed). The instance check fails
+on the sensor's wire keep-out in the new slice. Flat
 timing meets setup and hold in `func` at SS and FF and misses that shift
 path by 5.4 ps. All slice budgets but two now hold on the routed cluster,
 against seven misses before: the spine request's route bit and
@@ -71,11 +73,12 @@ sign-off command's own run, with parasitics that it extracted.
 | Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r22 |
 | Power | | slice 26.17 mW, cluster 111.45 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r28 |
 | Flat timing | no violation, both modes, SS and FF | `func` met at SS and FF (+14.9 ps setup at SS, +1.3 ps hold at FF); `shift` hold -5.4 ps at FF on the readout's `sns_start` path; two slice budget items missed by 4.6 and 8.8 ps | r28 |
-| Sign-off | SIGNOFF PASS at both levels | slice: PASS (29 checks); cluster: one hold item in `shift` missed, 28 checks passed | r28 |
+| Sign-off | SIGNOFF PASS at both levels | slice: PASS (29 checks); cluster: OPEN, one hold item in `shift` missed, 29 checks passed | r28 |
 
 The project's own checks on r28: the scan shift simulation through all
-four chains of the slice and the four-state reset simulation of the
-cluster with the routed slice linked in passed, as did the floorplan and
+four chains of the slice (2,040 flops each) and through all 18 chains of
+the cluster with the routed slice linked in, and the four-state reset
+simulation of the cluster with the routed slice linked in passed, as did the floorplan and
 Vt checks of both levels and the slice's sensor drop. The instance check
 fails on the sensor's wire keep-out (see the open list).
 
