@@ -245,6 +245,7 @@ Check                      Verdict   Figure
 ``check-floorplan``        pass      18 chains, on the second run
 ``reset-sim``              pass      no control output unknown after 16 reset cycles
 ``scan-sim``               pass      18 chains, 38,980 flops with the slices, 3,370 cycles
+``check-instances-cases``  pass      both bad inputs caught, on a base that fails already
 =========================  ========  =========================================================
 
 The instance check's misses are M4 wire of the slice's ``sensor_trim[3]``
