@@ -24,7 +24,7 @@ set_output_delay {*}$outside -min 0   $mc_outputs
 
 # Spine request out and its credits from the bottom station. The valid
 # and the route bit (bit 78) steer the station's grant and take the top up
-# to 742 ps (run r27), so each has a budget of its own. The lower slices'
+# to 755 ps (run r28), so each has a budget of its own. The lower slices'
 # short paths reach the top's later-clocked station registers early, so
 # the other bits must not change before 78 ps after the slice's mean clock
 # arrival, and their maximum leaves room for the delay cells that this
@@ -34,7 +34,7 @@ set_output_delay {*}$outside -max 550 $spine_data
 set_output_delay {*}$outside -min -70 $spine_data
 set_output_delay {*}$outside -max 745 [get_ports spn_req_vld]
 set_output_delay {*}$outside -min -25 [get_ports spn_req_vld]
-set_output_delay {*}$outside -max 750 [get_ports {spn_req_flit[78]}]
+set_output_delay {*}$outside -max 765 [get_ports {spn_req_flit[78]}]
 set_output_delay {*}$outside -min -25 [get_ports {spn_req_flit[78]}]
 set_input_delay  {*}$outside -max 450 [get_ports {spn_req_xc_crd spn_req_rs_crd}]
 set_input_delay  {*}$outside -min 0   [get_ports {spn_req_xc_crd spn_req_rs_crd}]
@@ -51,8 +51,10 @@ set cfg_inputs [get_ports {cfg_vld cfg_commit cfg_addr[*] cfg_data[*]}]
 set_input_delay {*}$outside -max 350 $cfg_inputs
 set_input_delay {*}$outside -min 0   $cfg_inputs
 
-# Sensor readout
-set_input_delay  {*}$outside -max 400 [get_ports {sns_start sns_trim[*]}]
+# Sensor readout. The start and trim inputs take delay cells for their
+# minimum at the sensor clock's phase (sad_slice_sensor.sdc), so their
+# maximum leaves the slice 100 ps more than the other spine inputs.
+set_input_delay  {*}$outside -max 300 [get_ports {sns_start sns_trim[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {sns_start sns_trim[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {sns_code[*] sns_valid}]
 set_output_delay {*}$outside -min -10 [get_ports {sns_code[*] sns_valid}]
@@ -60,5 +62,5 @@ set_output_delay {*}$outside -min -10 [get_ports {sns_code[*] sns_valid}]
 # Reset and scan, from registers and buffers in the spine
 set_input_delay  {*}$outside -max 400 [get_ports {rst_n scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {rst_n scan_in[*]}]
-set_output_delay {*}$outside -max 740 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 755 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

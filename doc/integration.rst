@@ -82,15 +82,13 @@ Pin                         Direction  Layer  Lower edge y (um)             Shap
 ``VSS``                     ground     M5     x 1.488, 3.888, 6.288, 8.688  0.120 x 7.968
 ==========================  =========  =====  ============================  =============
 
-The obstruction covers M1, M2 and M3 over the whole body and M4 from
-0.144 um to the east edge. The 0.144 um strip at the pin edge is left open
-on M4 so that the router can reach the pins. The sign-off DEF of run r11,
-where the sensor is placed mirrored (MY), has no wire of another net on M1
-to M4 over the body. The only wires there are the M4 ends of the sensor's
-own 21 signal nets at its pins. In the slice of runs r21 and r25,
-``sensor_code[3]`` reaches its pin from the track below through a V4 and
-V5 stack at the edge, whose M4 enclosure lies 35 nm inside the body and
-within 24 nm of the pin.
+The obstruction covers M1, M2 and M3 over the whole body. On M4 it covers
+the body too, except an opening around each pin, 0.144 um deep from the
+pin edge and one spacing (24 nm) above and below the pin, so that the
+router reaches each pin along its own track from the west and cannot run
+along the edge. Up to run r28 the whole 0.144 um strip at the pin edge
+was open, and in the slice of r28 two M4 segments of ``sensor_trim[3]``
+ran in it 24 nm inside the body, away from the pins.
 
 The 2 um keep-out is not drawn in the LEF, which has no placement halo for
 a block. The slice's floorplan gives the macro a 2 um halo, both for

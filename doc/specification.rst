@@ -863,8 +863,8 @@ The slice's budgets follow from the cluster's and from the delay that the
 routed cluster adds on each interface at SS. They are counted from the
 mean clock arrival at the slice's own registers, and each leaves the slice
 882 ps (the period less setup uncertainty) less the budget for its own
-part of the path. Figures below are from the flat timing run on runs r25
-(slice) and r27 (cluster).
+part of the path. Figures below are from the flat timing runs on runs r25
+(slice) and r27 (cluster), and on run r28 of both levels.
 
 The mesh and MC links pass between the cluster's side pins and the slice
 pins through a port buffer and a side band of about 10 um, for which
@@ -880,8 +880,11 @@ The path from an upper slice's spine request pins to its bottom station
 (150 to 270 um) is timed in one cycle. The valid and the route bit
 (``spn_req_flit[78]``) drive the station's grant and the select of its
 output register, and the top's part of them reached 737.7 ps and
-742.2 ps, so each has a budget of its own (745 ps and 750 ps) and the
-slice keeps 137 ps and 132 ps for the register and its pin. The other
+742.2 ps (run r27). Each has a budget of its own. The valid's is 745 ps,
+which leaves the slice 137 ps for the register and its pin. The route
+bit's top part grew to 754.6 ps in run r28, 12.4 ps more than in run r27,
+so its budget is 765 ps, which leaves about 10 ps for a build's change and
+117 ps to the slice. The other
 127 bits only pass the station's multiplexer, and the top's part of them
 reached 512.9 ps. The top's station registers are clocked after the
 slices' own, so the lower slices' shortest paths reach them early. Their
@@ -893,7 +896,8 @@ those bits pass the grant logic and took at least 17.2 ps at FF.
 
 A chain's last flop reaches the cluster's ``scan_out`` pin through the
 spine's buffers only, and that pin has 500 ps in ``func``. The top's part
-reached 734.9 ps, so the slice's scan output budget is 740 ps. The
+reached 734.9 ps in run r27 and 748.8 ps in run r28, so the slice's scan
+output budget is 755 ps. The
 readout registers sample ``sns_code`` up to 5.0 ps before the slice's
 mean at FF, so its minimum delay is -10 ps. The following table gives the
 slice budgets for ``func``.
@@ -906,23 +910,38 @@ Slice ports                                              Input (ps)  Output (ps)
 ``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          430         none         0            cluster 365 + 65 side band
 ``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          none        430          0            cluster 365 + 65 side band
 ``spn_req_vld``                                          none        745          -25          up to 270 um of spine, station grant and setup
-``spn_req_flit[78]``                                     none        750          -25          as ``spn_req_vld``, through the station select
+``spn_req_flit[78]``                                     none        765          -25          as ``spn_req_vld``, through the station select
 ``spn_req_flit``, other bits                             none        550          -70          spine wire and station multiplexer
 ``spn_req_xc_crd``, ``spn_req_rs_crd``                   450         none         0            bottom station register and up to 270 um of spine
 ``spn_rsp_vld``, ``spn_rsp_flit``                        350         none         0            response station register beside the slice
 ``spn_rsp_crd``                                          none        450          -25          credit counter of the response station
 ``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  350         none         0            configuration station beside the slice
-``sns_start``, ``sns_trim``                              400         none         0            readout registers in the spine
+``sns_start``, ``sns_trim``                              300         none         0            readout registers in the spine
 ``sns_code``, ``sns_valid``                              none        450          -10          readout registers in the spine
 ``rst_n``                                                400         none         0            reset distribution register in the spine
 ``scan_in``                                              400         none         0            setup cut at the cluster in ``func``
-``scan_out``                                             none        740          0            cluster's 500 and the spine's buffers
+``scan_out``                                             none        755          0            cluster's 500 and the spine's buffers
 =======================================================  ==========  ===========  ===========  =================================================
 
 The minimum column gives the minimum input or output delay. A negative
 minimum output delay asks the slice to hold its output that much longer,
 so with the 8 ps hold uncertainty a spine data bit changes no earlier than
 78 ps after the slice's mean clock arrival.
+
+The sensor's ``start`` and ``trim`` inputs have a second minimum of 0 ps,
+counted from the edge of ``clk_sns`` at the slice pin, since they are
+sampled on that clock. The readout launches them from core clock registers
+that the sensor clock reaches the slice pins within 15 ps of (func -4 ps,
+shift +11 ps in run r28), and their clock-to-output exceeds 30 ps at FF.
+The slice therefore holds them past its own ``clk_sns`` tree. Counted from
+the core clock's mean alone, the slice's view asked 35.4 ps of hold after
+its ``clk_sns`` pin at FF, and the cluster missed it by 2.6 ps in
+``shift`` (run r28). The delay cells that this minimum takes (about
+170 ps at SS) must fit in the slice's setup, where the slice's own
+constraints put the ``clk_sns`` edge at its pin an insertion delay ahead
+of the core clock's mean. The input budget of these pins is therefore
+300 ps, which holds the top's part (236.9 ps in run r28) with 63 ps to
+spare.
 
 11.3 Check on the routed cluster
 --------------------------------

@@ -26,7 +26,8 @@ sad_cluster_CLOCK_SCRIPTS := flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 
 # The cluster's own edits on global routes
 sad_slice_GROUTE_SCRIPTS   :=
-sad_cluster_GROUTE_SCRIPTS := flow/sad_cluster/global_route.tcl flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
+sad_cluster_GROUTE_SCRIPTS := flow/sad_cluster/global_route.tcl flow/sad_cluster/global_route_repaired.tcl \
+                              flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 
 # Detailed routing threads of each level. Each count is fixed, because the
 # router's result follows it.

@@ -52,7 +52,7 @@ input_ns  = [0.0, 0.430]
 output_ns = [0.0, 0.430]
 
 # The least of the spine request's budgets. In the SDC the valid and the
-# route bit have 745 and 750 ps, and the other bits a minimum of -70 ps.
+# route bit have 745 and 765 ps, and the other bits a minimum of -70 ps.
 [[timing.port]]
 name      = ["spn_req_vld", "spn_req_flit*"]
 modes     = ["func"]
@@ -79,7 +79,12 @@ modes     = ["func"]
 output_ns = [-0.010, 0.450]
 
 [[timing.port]]
-name      = ["sns_start", "sns_trim*", "rst_n"]
+name      = ["sns_start", "sns_trim*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
 
@@ -92,7 +97,7 @@ input_ns  = [0.0, 0.400]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.740]
+output_ns = [0.0, 0.755]
 
 [[timing.port]]
 name      = ["*"]

@@ -232,8 +232,7 @@ MACRO sad_thermal_sensor
     END
   END VSS
 
-  # No signal routing on M1 to M4 over the body. The M4 strip at the west
-  # edge is left open for pin access.
+  # No signal routing on M1 to M4 over the body
   OBS
     LAYER M1 ;
       RECT 0.000 0.000 10.080 8.064 ;
@@ -241,8 +240,32 @@ MACRO sad_thermal_sensor
       RECT 0.000 0.000 10.080 8.064 ;
     LAYER M3 ;
       RECT 0.000 0.000 10.080 8.064 ;
+    # M4 is open only around each pin, one spacing wide, so the router
+    # can reach the pins from the west but cannot run along the edge
     LAYER M4 ;
       RECT 0.144 0.000 10.080 8.064 ;
+      RECT 0.000 0.000 0.144 3.048 ;
+      RECT 0.000 3.120 0.144 3.144 ;
+      RECT 0.000 3.216 0.144 3.240 ;
+      RECT 0.000 3.312 0.144 3.336 ;
+      RECT 0.000 3.408 0.144 3.432 ;
+      RECT 0.000 3.504 0.144 3.528 ;
+      RECT 0.000 3.600 0.144 3.624 ;
+      RECT 0.000 3.696 0.144 3.720 ;
+      RECT 0.000 3.792 0.144 3.816 ;
+      RECT 0.000 3.888 0.144 3.912 ;
+      RECT 0.000 3.984 0.144 4.008 ;
+      RECT 0.000 4.080 0.144 4.104 ;
+      RECT 0.000 4.176 0.144 4.200 ;
+      RECT 0.000 4.272 0.144 4.296 ;
+      RECT 0.000 4.368 0.144 4.392 ;
+      RECT 0.000 4.464 0.144 4.488 ;
+      RECT 0.000 4.560 0.144 4.584 ;
+      RECT 0.000 4.656 0.144 4.680 ;
+      RECT 0.000 4.752 0.144 4.776 ;
+      RECT 0.000 4.848 0.144 4.872 ;
+      RECT 0.000 4.944 0.144 4.968 ;
+      RECT 0.000 5.040 0.144 8.064 ;
   END
 END sad_thermal_sensor
 

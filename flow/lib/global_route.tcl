@@ -37,6 +37,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 80
+
+# Level's own edits after repair
+if {[file exists flow/$design/global_route_repaired.tcl]} {
+    source flow/$design/global_route_repaired.tcl
+}
+
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
