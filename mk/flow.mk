@@ -20,12 +20,12 @@ LOAD_SCRIPTS := flow/lib/asap7.tcl flow/lib/load.tcl flow/lib/report.tcl flow/li
 sad_slice_VIEWS   := $(SENSOR_VIEWS)
 sad_cluster_VIEWS := $(SENSOR_VIEWS) $(SLICE_VIEWS)
 
-# Clock balancing procedures, used by the cluster's clock stage only
-sad_slice_CLOCK_SCRIPTS   :=
+# Clock balancing procedures of each level's clock stage
+sad_slice_CLOCK_SCRIPTS   := flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 sad_cluster_CLOCK_SCRIPTS := flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 
-# The cluster's own edits on global routes
-sad_slice_GROUTE_SCRIPTS   :=
+# Each level's own edits on global routes
+sad_slice_GROUTE_SCRIPTS   := flow/sad_slice/global_route.tcl flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 sad_cluster_GROUTE_SCRIPTS := flow/sad_cluster/global_route.tcl flow/sad_cluster/global_route_repaired.tcl \
                               flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 

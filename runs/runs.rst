@@ -52,6 +52,10 @@ r28    sad_slice    global route    +0.2      0         +38.5 / -4.2    --      
 r28    sad_slice    sign-off        +1.7      0         +30.6 / +9.3    0         0      58.8%           r28_slice_budgets.rst
 r28    sad_cluster  sign-off        +25.4     0         +15.8 / -2.6    0         0      69.4%           r28_slice_budgets.rst
 r28    both         flat timing     +14.9     --        +8.8 / -5.4     --        --     --              r28_slice_budgets.rst
+r29    sad_slice    global route    +0.2      0         +31.6 / +10.6   0         --     58.8%           r29_slice_rebuild.rst
+r29    sad_slice    sign-off        +3.8      0         -- / +4.8       0         0      58.8%           r29_slice_rebuild.rst
+r29    sad_cluster  final           +12.0     0         +25.2 / +8.3    --        --     69.4%           r29_slice_rebuild.rst
+r30    sad_slice    final           +3.5      0         +33.3 / +7.2    --        --     58.8%           r29_slice_rebuild.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

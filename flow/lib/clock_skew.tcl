@@ -107,9 +107,15 @@ proc delay_early_leaves {clock pins target tolerance buffer_cell estimate} {
 # mean are delayed. Late ones are only counted: moving their leaves up the
 # tree or sizing them up loaded the trunk and left other registers later
 # (run r14).
+# Registers of another clock, the slice's sensor-clock flops, are left out.
 proc balance_port_registers {clock tolerance skip_ports buffer_cell estimate} {
     set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $clock] 2] slow]]
-    set pins [port_register_clock_pins $skip_ports]
+    set pins {}
+    foreach pin [port_register_clock_pins $skip_ports] {
+        if {$clock in [lmap c [get_property $pin clocks] {get_name $c}]} {
+            lappend pins $pin
+        }
+    }
     set late 0
     foreach pin $pins {
         if {[arrival_at $pin $clock] - $mean > $tolerance} {

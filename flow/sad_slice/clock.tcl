@@ -17,6 +17,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Port registers within 25 ps of the core clock's mean, as at the cluster.
+# Sign-off found two of the rule table's base registers 48.6 ps before the
+# mean at SS, against 45.45 ps, when the tree was left as built (run r29).
+source flow/lib/clock_skew.tcl
+balance_port_registers clk 25 {clk clk_sns rst_n scan_en test_mode} BUFx4_ASAP7_75t_L {estimate_parasitics -placement}
+
 # Chains restitched in clock tree order. Neighbours on one leaf buffer need
 # no hold repair, where a hop between branches took one delay cell or more.
 source flow/lib/scan_chains.tcl

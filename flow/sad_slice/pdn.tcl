@@ -16,6 +16,45 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.152 -pitch 5.760 \
     -offset [expr {5.760 + 1.200 - $core_margin}]
+
+# Rows cut by a macro's halo end between two M5 straps, and their rails are
+# fed from one side only. Left of the target SRAM the end lay 5.26 um from
+# the last VSS strap, and two clock delay buffers at that end dropped VSS
+# by 1.16% against the slice's 1% (run r29). Each row end that lies more
+# than half a strap pitch from the nearest strap gets one more strap pair
+# 0.3 um inside it.
+set core_x0   [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set strap_dx  0.192
+set edge_pairs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box  [$inst getBBox]
+    set ends [list [list right [expr {[$box xMin] / double($dbu) - $macro_halo}]] \
+                   [list left  [expr {[$box xMax] / double($dbu) + $macro_halo}]]]
+    foreach end $ends {
+        lassign $end side row_x
+        # Regular pairs have VSS at core_x0 + 0.300 + k * 5.400
+        set k [expr {floor(($row_x - $core_x0 - 0.300) / 5.400)}]
+        if {$side eq "right"} {
+            set stub [expr {$row_x - ($core_x0 + 0.300 + $k * 5.400 + $strap_dx)}]
+            set vss  [expr {$row_x - 0.300 - $strap_dx}]
+        } else {
+            set stub [expr {$core_x0 + 0.300 + ($k + 1) * 5.400 - $row_x}]
+            set vss  [expr {$row_x + 0.300}]
+        }
+        if {$stub > 2.700} {
+            set vss [expr {round($vss / 0.012) * 0.012}]
+            lappend edge_pairs $vss
+            add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 \
+                -offset [expr {$vss - $core_x0}] -number_of_straps 1
+        }
+    }
+}
+puts "Row-end strap pairs (VSS x, um): $edge_pairs"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

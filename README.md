@@ -20,20 +20,21 @@ four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
 slice is in `runs/img/sad_slice_routed.png` (run r28).
 
-**Status: not signed off.** In run r28 the slice was rebuilt to port
-budgets derived again from the routed cluster of r27, and the cluster on
-the new slice. The slice's whole sign-off run gives SIGNOFF PASS (29
-checks). The cluster's misses one item: hold in `shift` at FF, by 2.6 ps
-on the path from the readout's `sns_start` register into slice 1 (and
-0.3 ps on one `sns_trim` bit), which stands in `signoff/pending`, so its
-whole run gives SIGNOFF OPEN (29 checks passed). The instance check fails
-on the sensor's wire keep-out in the new slice. Flat
-timing meets setup and hold in `func` at SS and FF and misses that shift
-path by 5.4 ps. All slice budgets but two now hold on the routed cluster,
-against seven misses before: the spine request's route bit and
-`scan_out` exceed theirs by 4.6 ps and 8.8 ps. The last pair of builds in
-which both levels passed is r25 and r27 (commits `88dde3f` and
-`2ba6e42`). The ECO stage on the routed databases still stops in the
+**Status: not signed off.** Run r29 rebuilt the slice to hold its sensor
+inputs from the sensor clock's phase, with the sensor's M4 edge closed
+but at its pins (specification section 11.2). Its whole sign-off run
+gives SIGNOFF FAIL on two items: two port registers 48.6 ps before the
+core clock's mean (45.45 ps allowed) and a VSS drop of 1.16% (1% allowed)
+at a rail stub beside the target SRAM. Both now have a flow fix (port
+register balancing in the slice's clock and global route stages; a strap
+pair at each macro-cut row end), listed in `signoff/pending`; run r30
+showed the first on the flow's extraction, and run r31, with both, was
+started and has no result yet. The cluster built on the r29 slice as a
+trial meets `func` in the flow (setup +12.0 ps, hold +8.3 ps at FF) but
+misses `shift` hold at FF by up to 6.5 ps on the readout's `sns_trim`
+paths; it has to be built again on a passing slice. The last sign-off
+results of both levels are therefore those of r28 below (slice PASS,
+cluster OPEN). The ECO stage on the routed databases still stops in the
 slice's detailed route (runs r16 and r25), so both levels hand on their
 final stage, and release 1.0 is not made.
 
@@ -108,11 +109,21 @@ which it now takes on wire estimates as sign-off does.
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
+* the slice of r29 fails sign-off on port skew (48.6 ps against
+  45.45 ps, two `rule_list_base` registers) and on VSS drop (1.16%
+  against 1% at a rail stub beside the target SRAM); both have flow fixes
+  that no sign-off run has judged yet (r29 record, section 5);
+* `shift` hold at FF into the slices' `sns_trim` pins: the cluster built
+  on the r29 slice misses it by up to 6.5 ps in the flow's extraction
+  (16 endpoints), since the cluster's flow repairs `shift` hold only in
+  its ECO stage (r29 record, section 6);
+
 * the sensor's wire keep-out: in the slice of r28 the route of
   `sensor_trim[3]` puts two M4 segments 24 nm inside the sensor's pin
   edge, away from its pins, in the 0.144 um strip along that edge that the
   sensor's LEF leaves open on M4 for pin access; the obstruction must
-  leave openings at the pins only, which takes another slice build (r28);
+  leave openings at the pins only. The LEF does so since r29, whose
+  slice the instance check has not yet been run on (r28, r29);
 * hold in `shift` at FF from the readout into the slices' `sns_start`
   and `sns_trim` pins: -2.6 ps at sign-off and -5.4 ps flat (r28). The
   slice's shift constraints count these inputs from the core clock's
