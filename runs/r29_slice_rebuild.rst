@@ -98,10 +98,48 @@ among them. DRC at further seeds was not run on this build.
 * ``flow/sad_slice/pdn.tcl`` gives each row end that lies more than half
   a strap pitch (2.7 um) from the nearest M5 strap one more strap pair
   0.3 um inside it. On the grid stage this added pairs at x = 36.672,
-  38.592, 47.544 and 51.744 um (VSS), and no macro-cut row end is then
-  further than 2.7 um from a strap. Run r31 rebuilds the slice from its
-  grid stage with both fixes; it was started at the end of this record
-  and has no result here.
+  38.592, 47.544 and 51.744 um (VSS), and a fifth at 48.984 um for the
+  sensor's west halo edge, which lies over the target SRAM and is cut
+  there. No macro-cut row end is then further than 2.7 um from a strap.
+
+7 Run r31: both fixes
+=====================
+
+Run r31 rebuilt the slice from its grid stage with both fixes. Global
+route had no overflow (M5 at 8.5% usage), setup -0.0 ps (TNS 0) and hold
++40.0 ps at SS and +15.0 ps at FF. The clock stage put 4 delay buffers on
+early port-register leaves and the global route stage 2. The detailed
+route ended with 0 violations after 2,696 s on 12 threads. The final
+stage read setup +1.9 ps, hold +35.9 ps at SS and +7.3 ps at FF, and in
+``shift`` setup +854.2 ps and hold +7.3 ps at FF. The floorplan check and
+the scan shift simulation of ``6_final.v`` passed.
+
+The whole sign-off run, with the two items of r29 still listed as
+pending, failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 75 s
+           fail slew/func/FF: 13 pins over; worst _23872_/A1 0.3232 ns (at most 0.32), _23757_/A1 0.3232 ns (at most 0.32)
+           fail slew/shift/FF: 13 pins over; worst _23872_/A1 0.3232 ns (at most 0.32), _23757_/A1 0.3232 ns (at most 0.32)
+   FAIL  clocks       16 of 17 items passed, 381 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row sad_slice:clocks:port_skew/func/SS/clk: remove the row
+   FAIL  ir           2 of 3 items passed, 424 s
+           fail pending/drop/VSS: nothing fails under the pending row sad_slice:ir:drop/VSS: remove the row
+   SIGNOFF FAIL sad_slice (not signed off): 25 passed; failed: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Port skew and the VSS drop now pass, so their rows were removed. Its
+other figures: setup +1.7 ps, hold +7.3 ps at FF, power 26.44 mW,
+184,150 um of wire; DRC passed at the default windows.
+
+The new miss is slew at FF: the 13 pins over 320 ps are AO21 inputs on
+one net, ``net1893``, which a ``BUFx10`` that placement repair put in
+drives to 95 loads. The flow repairs slew and load on estimates with a
+10% margin; the routed net exceeded it by up to 3.2 ps. The r29 slice
+passed the same check, so this build's placement and routing of the
+net took it over. The miss is listed in ``signoff/pending``; its fix (a
+bound on that repair buffer's fanout, or a wider margin at FF) needs
+another slice build, which was not started here.
 
 6 Cluster on the r29 slice
 ==========================

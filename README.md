@@ -23,20 +23,19 @@ slice is in `runs/img/sad_slice_routed.png` (run r28).
 **Status: not signed off.** Run r29 rebuilt the slice to hold its sensor
 inputs from the sensor clock's phase, with the sensor's M4 edge closed
 but at its pins (specification section 11.2). Its whole sign-off run
-gives SIGNOFF FAIL on two items: two port registers 48.6 ps before the
-core clock's mean (45.45 ps allowed) and a VSS drop of 1.16% (1% allowed)
-at a rail stub beside the target SRAM. Both now have a flow fix (port
-register balancing in the slice's clock and global route stages; a strap
-pair at each macro-cut row end), listed in `signoff/pending`; run r30
-showed the first on the flow's extraction, and run r31, with both, was
-started and has no result yet. The cluster built on the r29 slice as a
-trial meets `func` in the flow (setup +12.0 ps, hold +8.3 ps at FF) but
-misses `shift` hold at FF by up to 6.5 ps on the readout's `sns_trim`
-paths; it has to be built again on a passing slice. The last sign-off
-results of both levels are therefore those of r28 below (slice PASS,
-cluster OPEN). The ECO stage on the routed databases still stops in the
-slice's detailed route (runs r16 and r25), so both levels hand on their
-final stage, and release 1.0 is not made.
+gave SIGNOFF FAIL on port skew (48.6 ps against 45.45 ps) and on VSS
+drop (1.16% against 1% at a rail stub beside the target SRAM). Run r31
+added port-register balancing to the slice's clock and global route
+stages and a strap pair at each macro-cut row end; its whole sign-off
+run passes both, and fails on slew at FF: 13 pins of one 95-load net
+over 320 ps by at most 3.2 ps, now a row in `signoff/pending`. The
+cluster built on the r29 slice as a trial meets `func` in the flow
+(setup +12.0 ps, hold +8.3 ps at FF) but misses `shift` hold at FF by up
+to 6.5 ps on the readout's `sns_trim` paths, and was not built on r31.
+The last sign-off results of both levels are therefore those of r28
+below (slice PASS, cluster OPEN). The ECO stage on the routed databases
+still stops in the slice's detailed route (runs r16 and r25), so both
+levels hand on their final stage, and release 1.0 is not made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -109,10 +108,11 @@ which it now takes on wire estimates as sign-off does.
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
-* the slice of r29 fails sign-off on port skew (48.6 ps against
-  45.45 ps, two `rule_list_base` registers) and on VSS drop (1.16%
-  against 1% at a rail stub beside the target SRAM); both have flow fixes
-  that no sign-off run has judged yet (r29 record, section 5);
+* the slice of r31 fails sign-off on slew at FF: 13 AO21 inputs on
+  `net1893`, which a placement repair `BUFx10` drives to 95 loads, reach
+  323.2 ps against 320 ps; the flow's 10% slew margin on estimates did
+  not cover the routed net (r29 record, section 7). The r29 misses,
+  port skew and the VSS drop at a rail stub, pass in r31;
 * `shift` hold at FF into the slices' `sns_trim` pins: the cluster built
   on the r29 slice misses it by up to 6.5 ps in the flow's extraction
   (16 endpoints), since the cluster's flow repairs `shift` hold only in
