@@ -25,9 +25,16 @@ sad_slice_CLOCK_SCRIPTS   := flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 sad_cluster_CLOCK_SCRIPTS := flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 
 # Each level's own edits on global routes
-sad_slice_GROUTE_SCRIPTS   := flow/sad_slice/global_route.tcl flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
+sad_slice_GROUTE_SCRIPTS   := flow/sad_slice/global_route.tcl flow/sad_slice/global_route_repaired.tcl \
+                              flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
 sad_cluster_GROUTE_SCRIPTS := flow/sad_cluster/global_route.tcl flow/sad_cluster/global_route_repaired.tcl \
                               flow/lib/clock_balance.tcl flow/lib/clock_skew.tcl
+
+# Database that each level's detailed route starts from. The cluster
+# repairs scan shift hold on its global routes first, in a session of its
+# own.
+sad_slice_ROUTE_INPUT   := 7_groute
+sad_cluster_ROUTE_INPUT := 7_groute_shift
 
 # Detailed routing threads of each level. Each count is fixed, because the
 # router's result follows it.
@@ -53,6 +60,9 @@ sad_cluster_LEFS := $(sad_slice_LEFS) $(BUILD)/sad_slice/sad_slice.lef
 sad_cluster_GDS := $(BUILD)/sad_slice/$(sad_slice_LAYOUT).gds
 GDS_ALLOW_EMPTY := fakeregfile_.*|sad_thermal_sensor
 CLUSTER_VIEWS   := $(addprefix $(BUILD)/sad_cluster/,sad_cluster.lef sad_cluster_ss.lib sad_cluster_tt.lib sad_cluster_ff.lib)
+
+# Scripts of a session in one sign-off mode
+SHIFT_SCRIPTS := flow/lib/shift_timing.tcl flow/lib/load_mode.tcl flow/lib/asap7.tcl flow/lib/report.tcl flow/lib/report_mode.tcl
 
 # Tool runs, each with its log and run time beside its output
 TIME := /usr/bin/time -f "%e s elapsed, %M kB"
@@ -107,10 +117,15 @@ $(BUILD)/$(1)/7_groute.odb: $(call stamp,$(BUILD)/$(1)/6_clock.odb flow/lib/glob
 		$($(1)_GROUTE_SCRIPTS) flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
 	$$(call run_openroad,$(1),flow/lib/global_route.tcl,$(BUILD)/$(1)/7_groute.log)
 
+# Scan shift hold on global routes
+$(BUILD)/$(1)/7_groute_shift.odb: $(call stamp,$(BUILD)/$(1)/7_groute.odb flow/lib/global_route_shift.tcl \
+		$(SHIFT_SCRIPTS) flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_VIEWS))
+	$$(call run_openroad,$(1),flow/lib/global_route_shift.tcl,$(BUILD)/$(1)/7_groute_shift.log)
+
 # Detailed route
-$(BUILD)/$(1)/8_route.odb: $(call stamp,$(BUILD)/$(1)/7_groute.odb flow/lib/route.tcl \
+$(BUILD)/$(1)/8_route.odb: $(call stamp,$(BUILD)/$(1)/$($(1)_ROUTE_INPUT).odb flow/lib/route.tcl \
 		flow/$(1)/setup.tcl $(LOAD_SCRIPTS) $($(1)_SDC) $($(1)_VIEWS))
-	ROUTE_THREADS=$($(1)_ROUTE_THREADS) $$(call run_openroad,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/8_route.log)
+	ROUTE_INPUT=$($(1)_ROUTE_INPUT) ROUTE_THREADS=$($(1)_ROUTE_THREADS) $$(call run_openroad,$(1),flow/lib/route.tcl,$(BUILD)/$(1)/8_route.log)
 
 # Fill, final database, netlist and extracted timing
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(call stamp,$(BUILD)/$(1)/8_route.odb \
@@ -162,7 +177,6 @@ $(foreach design,sad_slice sad_cluster,$(eval $(call flow_stages,$(design))))
 
 # Scan shift mode of a stage, timed in a session of its own with the
 # sign-off SDC of the mode
-SHIFT_SCRIPTS := flow/lib/shift_timing.tcl flow/lib/load_mode.tcl flow/lib/asap7.tcl flow/lib/report.tcl flow/lib/report_mode.tcl
 run_shift     = STAGE=$(2) PARASITICS=$(3) $(call run_openroad,$(1),flow/lib/shift_timing.tcl,$(BUILD)/$(1)/$(2)_shift.log)
 
 define eco_stages

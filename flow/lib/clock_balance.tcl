@@ -9,6 +9,14 @@ if {![info exists clock_estimate]} {
     set clock_estimate {estimate_parasitics -placement}
 }
 
+# On global routes, a buffer that the balancing takes out again is an edit
+# outside the resizer, which marks its nets until a full estimate. A global
+# route estimate alone left them marked (EST-0104, run r22).
+proc estimate_on_global_routes {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 # Mean register latency of a clock at the slow corner, in ps
 proc mean_latency {clock} {
     {*}$::clock_estimate

@@ -3,7 +3,9 @@
 # Detailed routing stage and antenna check
 # ==========================================================================
 
-set stage_input  build/$::env(DESIGN)/7_groute.odb
+# The global route stage's database, or the level's shift repair of it
+set route_input  [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "7_groute"}]
+set stage_input  build/$::env(DESIGN)/$route_input.odb
 set stage_output build/$::env(DESIGN)/8_route.odb
 set clock_tree_built 1
 source flow/lib/load.tcl

@@ -12,13 +12,6 @@
 # clock keeps its phase at the slice.
 source flow/lib/clock_balance.tcl
 
-# A buffer that the balancing takes out again is an edit outside the
-# resizer, which marks its nets until a full estimate, and a global route
-# estimate alone left them marked (EST-0104, run r22)
-proc estimate_on_global_routes {} {
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-}
 set clock_estimate estimate_on_global_routes
 detailed_placement
 {*}$clock_estimate

@@ -10,12 +10,6 @@
 # the mean at SS, against 45.45 ps (run r29).
 source flow/lib/clock_balance.tcl
 
-# A buffer that the balancing takes out again is an edit outside the
-# resizer, which marks its nets until a full estimate (EST-0104, run r22)
-proc estimate_on_global_routes {} {
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-}
 set clock_estimate estimate_on_global_routes
 detailed_placement
 {*}$clock_estimate
