@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
 # Legalizer and global routes
-detailed_placement
+set snapshot [layout_snapshot]
+place_changed $snapshot
 start_global_routes $build/9_eco_congestion.rpt
 
 # --------------------------------------------------------------------------
@@ -26,7 +27,6 @@ start_global_routes $build/9_eco_congestion.rpt
 suppress_message STA 1651
 read_layout_parasitics $build/6_final.spef
 report_stage eco_func_before $build/9_eco_func_before.rpt
-set snapshot [layout_snapshot]
 
 # Edits of the level, ending in setup and hold repair. Edits made outside
 # the resizer's commands (odb edits, placement, tie cells) mark nets for a
@@ -35,7 +35,7 @@ set snapshot [layout_snapshot]
 # by read_layout_parasitics.
 source flow/$design/eco.tcl
 
-detailed_placement
+place_changed $snapshot
 check_placement
 report_stage eco_repaired $build/9_eco_repaired.rpt
 unroute_changed $snapshot

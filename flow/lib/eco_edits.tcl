@@ -40,6 +40,31 @@ proc layout_snapshot {} {
     return [list $cells $nets]
 }
 
+# Legal places for the cells that the ECO added or resized. Every other
+# cell is locked where the snapshot found it while the legalizer runs, and
+# placed again after it. A free legalizer may shift a cell that the ECO did
+# not touch under other nets' wires, whose pins the router then cannot
+# reach (DRT-1231 on untouched flops in runs r16 and r25). The first call,
+# before any edit, moves nothing and sets the legalizer up for
+# insert_buffer.
+proc place_changed {snapshot} {
+    lassign $snapshot cells nets
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+            && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "ECO: [llength $locked] cells kept in place"
+}
+
 # Nets whose pins changed, and nets of new, moved or resized cells, lose
 # their wires, so that the detailed router routes them again
 proc unroute_changed {snapshot} {

@@ -18,7 +18,8 @@ set_propagated_clock [all_clocks]
 # The legalizer is set up on the database before the first buffer goes in:
 # without it, insert_buffer stopped the session in its placement (run r14).
 remove_fillers
-detailed_placement
+set snapshot [layout_snapshot]
+place_changed $snapshot
 start_global_routes $build/9_eco_shift_congestion.rpt
 
 # --------------------------------------------------------------------------
@@ -27,7 +28,6 @@ start_global_routes $build/9_eco_shift_congestion.rpt
 
 read_layout_parasitics $build/6_final.spef
 report_mode shift eco_shift_before $build/9_eco_shift_before.rpt
-set snapshot [layout_snapshot]
 
 # Setup, then hold, against the ECO's margins. Shift paths go through the
 # scan multiplexers and the test inputs, which the flow's SDC times only in
@@ -44,7 +44,7 @@ if {[file exists flow/$design/eco_shift.tcl]} {
 }
 
 # Legal places, then the changed nets lose their wires and get new routes
-detailed_placement
+place_changed $snapshot
 check_placement
 unroute_changed $snapshot
 global_route -end_incremental
