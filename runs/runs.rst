@@ -58,6 +58,8 @@ r29    sad_cluster  final           +12.0     0         +25.2 / +8.3    --      
 r30    sad_slice    final           +3.5      0         +33.3 / +7.2    --        --     58.8%           r29_slice_rebuild.rst
 r31    sad_slice    global route    -0.0      0         +40.0 / +15.0   0         --     58.8%           r29_slice_rebuild.rst
 r31    sad_slice    sign-off        +1.7      0         -- / +7.3       0         0      58.8%           r29_slice_rebuild.rst
+r32    sad_slice    global route    -0.0      0         +31.7 / +9.5    0         --     58.9%           r32_closure.rst
+r32    sad_slice    sign-off        +2.3      0         +30.2 / +8.2    0         0      58.9%           r32_closure.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

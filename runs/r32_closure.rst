@@ -1,0 +1,154 @@
+.. ==========================================================================
+.. r32_closure.rst
+.. Slice slew margin on global routes, cluster shift hold before routing
+.. ==========================================================================
+
+==========================================================================
+r32 Slice slew margin and cluster shift hold repair on global routes
+==========================================================================
+
+Run r32 built both levels from synthesis at commit ``813d3c0`` on a new
+machine. It carries two fixes of the misses that r29 and r31 left: the
+slice repairs slew and load on global routes with wider margins, and the
+cluster repairs ``shift`` hold on its global routes, in a session of its
+own, before detailed routing.
+
+1 Slice: slew at FF
+===================
+
+The r31 slice failed sign-off on slew at FF:
+
+.. code-block:: text
+
+   fail slew/func/FF: 13 pins over; worst _23872_/A1 0.3232 ns (at most 0.32), _23757_/A1 0.3232 ns (at most 0.32)
+
+The 13 pins are AO21 inputs on one select net that placement repair gave
+a ``BUFx10`` and 95 loads. Its wire runs mostly on M2 and M3, and the flow
+repaired slew on global routes with a 10% margin. The cluster's station
+selects behave the same way, reading up to 37% more slew once routed
+(runs r24 and r26), and the cluster repairs them on global routes with a
+40% slew margin and a 25% load margin. The slice's global route stage now
+does the same after hold repair (``flow/sad_slice/global_route_repaired.tcl``).
+In r32 that repair found 61 nets over the wider limit, resized 7 drivers
+and put 105 buffers on 54 nets.
+
+The following table compares the slice's flow figures with r31.
+
+=================================  ==============  ==============
+Figure                             r31             r32
+=================================  ==============  ==============
+Global route setup (ps)            -0.0            -0.0
+Global route hold SS / FF (ps)     +40.0 / +15.0   +31.7 / +9.5
+Global route overflow              0               0
+Detailed route violations          0               0
+Detailed route time, 12 threads    2,696 s         2,146 s
+Final setup (ps)                   +1.9            +2.4
+Final hold SS / FF (ps)            +35.9 / +7.3    +30.2 / +8.2
+Shift setup SS / hold FF (ps)      +854.2 / +7.3   +854.2 / +8.2
+Logic cells                        --              28,830
+Utilization                        58.8%           58.9%
+=================================  ==============  ==============
+
+2 Slice sign-off
+================
+
+The first whole sign-off run showed every check passing but the two
+pending rows of the slew miss, which no longer had anything to cover:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 79 s
+           fail pending/slew/func/FF: nothing fails under the pending row sad_slice:electrical:slew/func/FF: remove the row
+           fail pending/slew/shift/FF: nothing fails under the pending row sad_slice:electrical:slew/shift/FF: remove the row
+
+The run was stopped, both rows were removed, and the second whole run,
+with ``--record``, passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 150 s
+   PASS  slack        36 of 36 items passed, 150 s
+   PASS  clocks       16 of 16 items passed, 545 s
+   PASS  ir           2 of 2 items passed, 576 s
+   PASS  drc          3 of 3 items passed, 607 s
+   SIGNOFF PASS sad_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The following table compares its figures with r31's sign-off run.
+
+==================================  ==============  ==============
+Figure (sign-off)                   r31             r32
+==================================  ==============  ==============
+Setup, func SS (ps)                 +1.7            +2.3
+Hold, func SS / FF (ps)             --  / +7.3      +30.2 / +8.2
+Hold, shift FF (ps)                 +7.3            +8.2
+Worst slew at FF (ps)               323.2           243.1
+Port skew, func SS (ps)             --              34.4
+IR drop VDD / VSS                   --              0.44% / 0.49%
+Power (mW)                          26.44           26.44
+Wire (um)                           184,150         184,237
+==================================  ==============  ==============
+
+The r31 figures marked -- were not taken from that run's report. DRC was then run alone at seeds 2
+and 3 (36 further windows each) and passed both times. The project's own
+checks on the slice passed: the floorplan and scan targets (four chains
+of 2,040 flops), the sensor's drop at its pins (0.137% VDD and 0.150%
+VSS against 0.3%) and the scan shift simulation of ``6_final.v`` (2,240
+cycles at 5 ns).
+
+3 Cluster: shift hold on global routes
+======================================
+
+The cluster's flow SDC leaves hold on the readout's paths into the
+slices' ``sns_start`` and ``sns_trim`` pins to the sign-off modes, since
+its two-corner sessions give the divided clock the slow corner's latency
+at the fast corner too (run r13). In ``shift`` the test mux brings the
+core clock to the slices' ``clk_sns`` pins, and the cluster built on the
+r29 slice missed hold there after routing by up to 6.5 ps at FF. Its
+flow repaired ``shift`` hold only in the ECO stage.
+
+A new stage (``flow/lib/global_route_shift.tcl``, ``7_groute_shift``)
+now loads the global route stage's database with the ``shift`` sign-off
+SDC, routes it globally again, and repairs hold to an 8 ps margin with
+delay cells before detailed routing, which starts from its database. The
+margin stays below the ``func`` hold that the global route stage leaves,
+because the 5 ns shift period hides the ``func`` setup of the paths that
+both modes share. On r32 it read:
+
+.. code-block:: text
+
+   Stage groute_shift_before, mode shift
+   hold_fast_ps           -28.0
+   hold_failing           18
+   [INFO RSZ-0046] Found 18 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   Stage groute_shift, mode shift
+   hold_fast_ps           9.0
+   hold_failing           0
+
+The 18 endpoints were ``sns_start`` and ``sns_trim[7:0]`` of slices 0 and
+1 (worst ``u_slice0/sns_start``, -28.0 ps); the next worst endpoint of
+the mode is a scan input of the RS station at +9.8 ps. The session took
+42 s.
+
+4 Cluster results
+=================
+
+The cluster was built from synthesis on the r32 slice's views. Its clock
+stage put in 427 hold buffers, and its global route stage 116, with 8
+port buffers; the divider's scan hop needed no delay cell (38.3 ps of
+hold at FF). Global route had no overflow. The detailed route started
+from the shift stage's database and ended with 0 violations after
+1,947 s at 23.3 GB on 14 threads. The following table compares the flow's
+figures with the trial cluster on the r29 slice.
+
+=================================  ==============  ==============
+Figure                             r29 (trial)     r32
+=================================  ==============  ==============
+Global route setup (ps)            +23.3           +28.7
+Global route hold SS / FF (ps)     +33.5 / +10.8   +18.8 / +9.5
+Shift hold FF on global routes     --              -28.0 to +9.0
+Final setup (ps)                   +12.0           +8.6
+Final hold SS / FF (ps)            +25.2 / +8.3    +23.6 / +9.6
+Shift hold FF after routing (ps)   -6.5            +9.6
+Logic cells                        25,513          25,330
+=================================  ==============  ==============
