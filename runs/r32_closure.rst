@@ -152,3 +152,132 @@ Final hold SS / FF (ps)            +25.2 / +8.3    +23.6 / +9.6
 Shift hold FF after routing (ps)   -6.5            +9.6
 Logic cells                        25,513          25,330
 =================================  ==============  ==============
+
+5 Cluster sign-off
+==================
+
+With the slice's PASS in place and the ``shift`` hold row of r28 removed
+from ``signoff/pending``, the whole sign-off run of the cluster, with
+``--record``, passed:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 353 s
+   PASS  clocks       10 of 10 items passed, 691 s
+   PASS  ir           2 of 2 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 1511 s
+           note: the deck ran on 136 of the die's 680 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sad_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table compares its figures with r28.
+
+=====================================  ================  ================
+Figure (sign-off)                      r28               r32
+=====================================  ================  ================
+Setup, func SS (ps)                    +25.4             +11.1
+Hold, func SS / FF (ps)                +15.8 / +1.3      +22.3 / +9.6
+Hold, shift FF (ps)                    -2.6              +9.6
+Setup, shift SS (ps)                   +2,100.4          +2,010.6
+Port skew, func SS (ps)                31.5              31.3
+Worst slew at FF (ps)                  --                271.5
+IR drop VDD / VSS                      0.85% / 0.86%     0.86% / 0.87%
+Power (mW)                             111.45            112.48
+=====================================  ================  ================
+
+The worst setup path is now ``u_slice1/spn_req_vld`` into an XC station
+queue's clock gate enable, and the worst hold at FF is the readout's
+``code[5]`` into its telemetry register. DRC passed again alone at seed 2
+(136 further windows). The seed 3 run is described in section 8.
+
+6 Flat timing
+=============
+
+The first flat timing run stopped in each of its four sessions with
+``Error: stoi`` right after the slice's sensor SDC, sourced inside each
+slice instance, warned that ``sns_start`` is not a port. That file has
+held input delays on the slice's ``sns_start`` and ``sns_trim`` ports
+since r29. Those delays are the slice's own boundary, which flat timing
+replaces with the readout's paths, so ``scripts/flat_timing.tcl`` now
+sets the sensor outputs' two bounds itself for each slice. The second run
+gave:
+
+.. code-block:: text
+
+   slack (ps)             func/SS/setup func/SS/hold func/FF/setup func/FF/hold shift/SS/setup shift/SS/hold shift/FF/setup shift/FF/hold
+   overall                        2.2        22.3       126.2         3.2       854.2        22.3       880.8         3.2
+   FAIL budget of spn_req_vld: 765.1 ps at u_slice1/spn_req_vld against 745 ps at SS
+   FAIL budget of sns_start,sns_trim: 335.3 ps at u_slice2/sns_trim[0] against 300 ps at SS
+   FAIL budget of scan_out: 757.2 ps at u_slice3/scan_out[1] against 755 ps at SS
+   flat_timing (extracted): 3 failed
+
+Flat slack is met in both modes at both corners, so the three misses are
+of the budget split, not of a path:
+
+* ``spn_req_vld``: slice 1's registers are clocked at a mean of 545.9 ps
+  and slice 2's at 513.7 ps at SS, and the slice's 745 ps is counted
+  from the cluster's reference, so the later slice uses 20 ps more of it.
+* ``sns_trim``: each trim register drives all four slices through one
+  ``HB4xp67`` delay cell, inverter and buffer. The delay cells are the
+  ``shift`` hold repair's on global routes (nine cells for ``sns_start``
+  and eight trim bits), so they count against every slice's input budget,
+  including the slices that did not need them.
+* ``scan_out``: 2.2 ps over on slice 3, in the same class as r28's.
+
+The excerpts and the clock and budget tables are in ``r32_flat_timing/``.
+The row in ``signoff/pending`` is rewritten with these figures. A fix
+changes the slice's budgets and so needs a slice and a cluster build,
+which did not fit in this run.
+
+7 Project checks
+================
+
+On r32 the floorplan and scan targets of both levels, the Vt mix (1.3%
+SLVT in the slice, 1.6% in the cluster's own cells, 1.3% flat), the
+slice's sensor drop, the cluster's share of it (``sensor_grid.tcl``) and
+the instance check passed. The instance check table of the four sensors:
+
+==========  ======  ==================  ==================
+Instance    Orient  VDD slice+cluster   VSS slice+cluster
+==========  ======  ==================  ==================
+u_slice0    MY      0.137+0.518=0.655   0.150+0.309=0.459
+u_slice1    R0      0.137+0.515=0.652   0.150+0.306=0.456
+u_slice2    MY      0.137+0.482=0.619   0.150+0.257=0.408
+u_slice3    R0      0.137+0.477=0.614   0.150+0.252=0.402
+==========  ======  ==================  ==================
+
+No cell and no signal wire lies in any keep-out, so the wire keep-out
+miss of r28 is closed and its row removed. Both bad-input cases of the
+instance check were caught again (a cell in the keep-out, and an M3 wire
+of ``sensor_start`` over the sensor). The scan shift simulation passed on
+the slice (four chains, 2,240 cycles) and on the cluster with the routed
+slice linked in (38,980 flops, 3,370 cycles), and so did the four-state
+reset simulation of the cluster.
+
+8 ECO stage and what was not run
+================================
+
+The ECO sessions now lock every cell that the ECO did not add or resize
+around each legalization, and take the layout snapshot before the first
+one. On the r32 slice the shift session moved no existing cell (total
+displacement 0.0 um before the edits), put in 2 hold buffers and left 4
+nets to route. The func session's detailed route still stopped on
+untouched flops:
+
+.. code-block:: text
+
+   ECO: 4 nets without wires
+   [ERROR DRT-1231] Pin u_request.u_ingress.u_queue.entry_data\[477\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin u_request.u_ingress.u_queue.entry_data\[854\]_reg/SI does not have access point
+   ECO: net2555 routed again for u_request.u_ingress.u_queue.entry_data\[477\]_reg/D
+   [ERROR DRT-1231] Pin u_request.u_egress.u_spine_queue.entry_data\[575\]_reg/SI does not have access point
+
+The router's violation count after its first pass grew from 926 to 1,872
+to 2,799 over the three rounds, so the run was stopped in its third. A
+moved cell is therefore not the cause. The router reports violations
+over the whole die on a database that routed clean, which points at what
+the session loads or rebuilds (the fresh global routes of every net, or
+the final database's patches) and was not settled here.
+
+Not run on r32: the ECO stage at the cluster, ``make handoff``, ``make
+signoff`` from a clean checkout and the release run.

@@ -88,11 +88,17 @@ if {$mode eq "func"} {
 # sensor's asynchronous outputs keep the slice's own bound
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+
+# The bounds of the slice's sensor SDC, given here pin by pin. That file
+# also sets the slice's input delays on sns_start and sns_trim, which are
+# ports only in the slice alone; flat timing times the readout's paths to
+# them instead, and sourcing the file per instance stopped the session
+# (run r32).
 foreach slice $slices {
-    current_instance $slice
-    source constraints/sad_slice_sensor.sdc
+    set sensor_outputs [get_pins [list $slice/u_sensor/done $slice/u_sensor/code\[*\]]]
+    set_max_delay 909 -ignore_clock_latency -from $sensor_outputs
+    set_false_path -hold -from $sensor_outputs
 }
-current_instance
 
 # --------------------------------------------------------------------------
 # Annotation

@@ -15,27 +15,22 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of run r28 (196.416 x 336.192 um): the
+The picture is the routed cluster of run r32 (196.416 x 336.192 um): the
 four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
-slice is in `runs/img/sad_slice_routed.png` (run r28).
+slice is in `runs/img/sad_slice_routed.png` (run r32).
 
-**Status: not signed off.** Run r29 rebuilt the slice to hold its sensor
-inputs from the sensor clock's phase, with the sensor's M4 edge closed
-but at its pins (specification section 11.2). Its whole sign-off run
-gave SIGNOFF FAIL on port skew (48.6 ps against 45.45 ps) and on VSS
-drop (1.16% against 1% at a rail stub beside the target SRAM). Run r31
-added port-register balancing to the slice's clock and global route
-stages and a strap pair at each macro-cut row end; its whole sign-off
-run passes both, and fails on slew at FF: 13 pins of one 95-load net
-over 320 ps by at most 3.2 ps, now a row in `signoff/pending`. The
-cluster built on the r29 slice as a trial meets `func` in the flow
-(setup +12.0 ps, hold +8.3 ps at FF) but misses `shift` hold at FF by up
-to 6.5 ps on the readout's `sns_trim` paths, and was not built on r31.
-The last sign-off results of both levels are therefore those of r28
-below (slice PASS, cluster OPEN). The ECO stage on the routed databases
-still stops in the slice's detailed route (runs r16 and r25), so both
-levels hand on their final stage, and release 1.0 is not made.
+**Status: both levels pass sign-off; not yet released.** Run r32 built
+both levels from synthesis at commit `813d3c0`. One whole sign-off run of
+the slice gave SIGNOFF PASS (28 checks), and one of the cluster with that
+slice gave SIGNOFF PASS (29 checks, the `levels` check among them). DRC
+passed at the default windows and at seed 2 at both levels, and at seed 3
+at the slice. Flat timing of both levels meets setup and hold in `func`
+and `shift` at SS and FF, but three of the slice's port budgets do not
+hold on the routed cluster (one row in `signoff/pending`). Every other
+check of the project's own passed on r32. The ECO stage still stops in
+the slice's detailed route with DRT-1231, so both levels hand on their
+final stage, and release 1.0 is not made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -45,42 +40,44 @@ checks' reset condition (r14).
 ## Targets and results
 
 The figures come from the runs named in the last column (records in
-`runs/`), built at commits `470817f` (r21 and r22) and, for r28,
-`3604064` (slice) and `6c331cc` (cluster). "Sign-off" marks a figure of the
-sign-off command's own run, with parasitics that it extracted.
+`runs/`), built at commit `470817f` (r21 and r22) and, for r32, at commit
+`813d3c0`. "Sign-off" marks a figure of the sign-off command's own run,
+with parasitics that it extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 909 ps at SS | setup slack +1.7 ps (sign-off) | r28 |
-| Hold, slice | SS and FF | +30.6 ps at SS, +9.3 ps at FF (sign-off) | r28 |
-| Core clock, cluster | 909 ps at SS | setup slack +25.4 ps (sign-off) | r28 |
-| Hold, cluster | SS and FF | +15.8 ps at SS, +1.3 ps at FF in `func`; -2.6 ps at FF in `shift`, missed (sign-off) | r28 |
-| Scan shift | 200 MHz | setup +854.0 ps (slice) and +2,100.4 ps (cluster) at SS; hold as in `func` but for the cluster's miss above (sign-off) | r28 |
+| Core clock, slice | 909 ps at SS | setup slack +2.3 ps (sign-off) | r32 |
+| Hold, slice | SS and FF | +30.2 ps at SS, +8.2 ps at FF (sign-off) | r32 |
+| Core clock, cluster | 909 ps at SS | setup slack +11.1 ps (sign-off) | r32 |
+| Hold, cluster | SS and FF | +22.3 ps at SS, +9.6 ps at FF in `func` and in `shift` (sign-off) | r32 |
+| Scan shift | 200 MHz | setup +854.2 ps (slice) and +2,010.6 ps (cluster) at SS; hold as in `func` (sign-off) | r32 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
-| Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r28 |
-| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r22 |
+| Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.9% routed | r32 |
+| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r32 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 1.2% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r28 |
-| Static IR drop, slice | 1.0% per rail | 0.68% VDD, 0.50% VSS (sign-off) | r28 |
-| Static IR drop, cluster | 2.0% per rail | 0.85% VDD, 0.86% VSS (sign-off, each slice one load) | r28 |
-| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r25 and r28 |
-| Sensor supply drop, cluster share | 0.7% | 0.517% VDD, 0.306% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r28 |
-| Sensor supply drop, both levels | 1.0% | 0.654% VDD, 0.457% VSS at the worst of the four sensors | `check_instances.tcl` on r28 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell in any keep-out; missed on wires: two M4 segments of `sensor_trim[3]` reach 24 nm inside each sensor's pin edge | `check_instances.tcl` on r28 |
-| Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r21 |
-| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r22 |
-| Power | | slice 26.17 mW, cluster 111.45 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r28 |
-| Flat timing | no violation, both modes, SS and FF | `func` met at SS and FF (+14.9 ps setup at SS, +1.3 ps hold at FF); `shift` hold -5.4 ps at FF on the readout's `sns_start` path; two slice budget items missed by 4.6 and 8.8 ps | r28 |
-| Sign-off | SIGNOFF PASS at both levels | slice: PASS (29 checks); cluster: OPEN, one hold item in `shift` missed, 29 checks passed | r28 |
+| SLVT share | at most 35% | 1.3% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 |
+| Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r32 |
+| Static IR drop, cluster | 2.0% per rail | 0.86% VDD, 0.87% VSS (sign-off, each slice one load) | r32 |
+| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r32 |
+| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r32 |
+| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r32 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r32 |
+| Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r32 |
+| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r32 |
+| Power | | slice 26.44 mW, cluster 112.5 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32 |
+| Flat timing | no violation, both modes, SS and FF | met: `func` setup +2.2 ps at SS, hold +22.3 ps at SS and +3.2 ps at FF; `shift` hold +3.2 ps at FF; three slice budgets missed by 2.2 to 35.3 ps | r32 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks), cluster PASS (29 checks) | r32 |
 
-The project's own checks on r28: the scan shift simulation through all
-four chains of the slice (2,040 flops each) and through all 18 chains of
-the cluster with the routed slice linked in, and the four-state reset
-simulation of the cluster with the routed slice linked in passed, as did the floorplan and
-Vt checks of both levels and the slice's sensor drop. The instance check
-fails on the sensor's wire keep-out (see the open list).
+The project's own checks on r32 passed: the scan shift simulation
+through all four chains of the slice (2,040 flops each) and through all
+18 chains of the cluster with the routed slice linked in, the four-state
+reset simulation of the cluster with the routed slice linked in, the
+floorplan and Vt checks of both levels, the slice's sensor drop, the
+cluster's share of it and the instance check of every sensor and SRAM
+(whose two bad-input cases are both caught). Flat timing fails on three
+slice budgets only (see the open list).
 
 ## Closed and open
 
@@ -105,46 +102,33 @@ the routed cluster and by keeping the cluster's side-link nets out of
 hold repair, and the flow's reference register for the budgets' mean,
 which it now takes on wire estimates as sign-off does.
 
+Closed in r32: slew at FF in the slice (a 40% slew margin on global
+routes), `shift` hold at FF into the slices' sensor pins (the cluster
+repairs `shift` hold on its global routes before detailed routing), and
+the sensor's wire keep-out (the sensor's LEF opens M4 only at its pins
+since r29).
+
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
-* the slice of r31 fails sign-off on slew at FF: 13 AO21 inputs on
-  `net1893`, which a placement repair `BUFx10` drives to 95 loads, reach
-  323.2 ps against 320 ps; the flow's 10% slew margin on estimates did
-  not cover the routed net (r29 record, section 7). The r29 misses,
-  port skew and the VSS drop at a rail stub, pass in r31;
-* `shift` hold at FF into the slices' `sns_trim` pins: the cluster built
-  on the r29 slice misses it by up to 6.5 ps in the flow's extraction
-  (16 endpoints), since the cluster's flow repairs `shift` hold only in
-  its ECO stage (r29 record, section 6);
-
-* the sensor's wire keep-out: in the slice of r28 the route of
-  `sensor_trim[3]` puts two M4 segments 24 nm inside the sensor's pin
-  edge, away from its pins, in the 0.144 um strip along that edge that the
-  sensor's LEF leaves open on M4 for pin access; the obstruction must
-  leave openings at the pins only. The LEF does so since r29, whose
-  slice the instance check has not yet been run on (r28, r29);
-* hold in `shift` at FF from the readout into the slices' `sns_start`
-  and `sns_trim` pins: -2.6 ps at sign-off and -5.4 ps flat (r28). The
-  slice's shift constraints count these inputs from the core clock's
-  mean, not from the sensor clock's phase at its pins, so the slice holds
-  nothing for it, and the cluster's flow repairs shift hold only in its
-  ECO stage (r28 record, section 7). The scan chain link into the
-  `clk_sns` flop `sensor_trim[1]`, 7.4 ps on r27, is not among the five
-  worst hold endpoints of r28;
-* flat timing: the budgets of the spine request's route bit and
-  `scan_out` miss by 4.6 ps and 8.8 ps, since the cluster's part of them
-  grew by about 13 ps between builds, while the whole paths meet setup
-  (r28). The other budgets, derived again in r28 from the routed cluster
-  of r27, hold, where seven items had missed on r25 and r27;
-* the ECO stage's incremental detailed route works over the whole die and
-  stopped on DRT-1231 at the slice (r16, and r25 with four nets to
-  route), on a pin far from every change, so no level hands on an ECO
-  database; the cluster's slew is now repaired on global routes (r27);
-* hand-off release 1.0 is not made, since the cluster's sign-off and the
-  flat timing run fail and `make signoff` has not been run from a clean
+* flat timing: three slice budgets do not hold on the routed cluster at
+  SS, while every flat path meets: `spn_req_vld` 765.1 ps against 745 ps
+  at slice 1, whose registers are clocked 32.2 ps after slice 2's;
+  `sns_trim[0]` 335.3 ps against 300 ps, since the delay cells of the
+  cluster's `shift` hold repair sit on the trim registers' nets that feed
+  all four slices; and `scan_out[1]` 757.2 ps against 755 ps (r32);
+* the ECO stage's incremental detailed route stops with DRT-1231 on pins
+  of flops that no edit touched. In r32 the ECO kept every untouched cell
+  locked in place, so a moved cell is not the cause; the router's
+  violations grew from 926 to 2,799 over three rounds with other pins
+  failing each time, and the run was stopped (r16, r25, r32). No level
+  hands on an ECO database;
+* DRC at seed 3 at the cluster was started after the record of r32 was
+  written (see the record);
+* hand-off release 1.0 is not made, since the flat timing run fails on
+  the three budgets and `make signoff` has not been run from a clean
   checkout; `make handoff` built the hand-off folder from the results of
-  r25 and r27 and was not run on r28;
+  r25 and r27 and was not run on r28 or r32;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
@@ -192,7 +176,11 @@ counts are in `mk/flow.mk`); each level's thread count is fixed, since the
 router's result follows it. There a whole sign-off run took 31 minutes for the
 cluster (r27) and 97 for the slice beside the cluster's detailed route
 (r25), and flat timing and the sensor checks about 25 more, so `make
-signoff` takes about six and a half hours from a clean checkout.
+signoff` takes about six and a half hours from a clean checkout. On the
+machine of r32 the slice took 46 minutes from synthesis to its views
+(detailed routing 36 on 12 threads) and the cluster 51 (detailed routing
+32 on 14); the whole sign-off runs took 11 minutes (slice) and 25
+(cluster, beside other runs).
 
 ## Repository
 
