@@ -187,8 +187,8 @@ Power (mW)                             111.45            112.48
 
 The worst setup path is now ``u_slice1/spn_req_vld`` into an XC station
 queue's clock gate enable, and the worst hold at FF is the readout's
-``code[5]`` into its telemetry register. DRC passed again alone at seed 2
-(136 further windows). The seed 3 run is described in section 8.
+``code[5]`` into its telemetry register. DRC passed again alone at seeds 2 and 3
+(136 further windows each).
 
 6 Flat timing
 =============

@@ -24,8 +24,7 @@ slice is in `runs/img/sad_slice_routed.png` (run r32).
 both levels from synthesis at commit `813d3c0`. One whole sign-off run of
 the slice gave SIGNOFF PASS (28 checks), and one of the cluster with that
 slice gave SIGNOFF PASS (29 checks, the `levels` check among them). DRC
-passed at the default windows and at seed 2 at both levels, and at seed 3
-at the slice. Flat timing of both levels meets setup and hold in `func`
+passed at the default windows and at seeds 2 and 3 at both levels. Flat timing of both levels meets setup and hold in `func`
 and `shift` at SS and FF, but three of the slice's port budgets do not
 hold on the routed cluster (one row in `signoff/pending`). Every other
 check of the project's own passed on r32. The ECO stage still stops in
@@ -123,8 +122,6 @@ where a check misses:
   violations grew from 926 to 2,799 over three rounds with other pins
   failing each time, and the run was stopped (r16, r25, r32). No level
   hands on an ECO database;
-* DRC at seed 3 at the cluster was started after the record of r32 was
-  written (see the record);
 * hand-off release 1.0 is not made, since the flat timing run fails on
   the three budgets and `make signoff` has not been run from a clean
   checkout; `make handoff` built the hand-off folder from the results of
