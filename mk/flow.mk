@@ -41,9 +41,9 @@ sad_cluster_ROUTE_INPUT := 7_groute_shift
 sad_slice_ROUTE_THREADS   := 12
 sad_cluster_ROUTE_THREADS := 14
 
-# Layout that each level hands on. The ECO stage (9_eco) stops in the
-# slice's incremental detailed route with DRT-1231 (runs r16 and r25), so
-# both levels hand on their final stage until it runs through.
+# Layout that each level hands on. Both final stages pass sign-off (run
+# r32) with nothing for the ECO stage (9_eco) to repair, and an ECO
+# database hands on only after a sign-off run of its own.
 sad_slice_LAYOUT   := 6_final
 sad_cluster_LAYOUT := 6_final
 SLICE_LAYOUT       := $(BUILD)/sad_slice/$(sad_slice_LAYOUT)

@@ -274,10 +274,33 @@ untouched flops:
 
 The router's violation count after its first pass grew from 926 to 1,872
 to 2,799 over the three rounds, so the run was stopped in its third. A
-moved cell is therefore not the cause. The router reports violations
-over the whole die on a database that routed clean, which points at what
-the session loads or rebuilds (the fresh global routes of every net, or
-the final database's patches) and was not settled here.
+moved cell is therefore not the cause. A session that loaded the final
+database, removed the fill and ran the router with no edit at all found
+347 violations at 30% of its first pass, with or without fresh global
+routes, so the router's pass over a routed database, not the edits or
+the global routes, brings the violations and then the pin failures.
 
-Not run on r32: the ECO stage at the cluster, ``make handoff``, ``make
-signoff`` from a clean checkout and the release run.
+The ECO's detailed route therefore now takes every signal net off its
+wires and routes them all from the ECO's global routes, as the route
+stage does (``flow/lib/eco.tcl``). It runs only when a net has lost its
+wires. The following table gives both levels' ECO stages on r32.
+
+=================================  ==============  ==============
+Figure                             sad_slice       sad_cluster
+=================================  ==============  ==============
+Shift session: cells moved         2 new           none
+Shift session: nets rerouted       4               0
+Func repair                        none needed     none needed
+Detailed route                     0 violations,   not run, no net
+                                   2,139 s         without wires
+ECO setup SS (ps)                  +4.9            +4.1
+ECO hold SS / FF (ps)              +31.0 / +6.7    +28.8 / +9.6
+Shift hold FF (ps)                 +7.9            +9.6
+=================================  ==============  ==============
+
+The figures are the flow's, on each ECO database's own extraction. Both
+levels hand on their final stage, which passed sign-off; the ECO
+databases were not signed off.
+
+Not run on r32: ``make signoff`` from a clean checkout and the release
+run.

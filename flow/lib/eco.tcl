@@ -43,14 +43,13 @@ unroute_changed $snapshot
 global_route -end_incremental
 
 # --------------------------------------------------------------------------
-# Incremental detailed route
+# Detailed route
 # --------------------------------------------------------------------------
 
-# The router works over the whole die even when every net keeps its wires
-# (the slice's ran over 15 minutes with none to route), so it runs only
-# when a net has lost them
+# The route runs only when a net has lost its wires
+set block [ord::get_db_block]
 set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {![$net isSpecial] && $pins > 1 && [$net getWire] eq "NULL"} {
         incr unrouted
@@ -59,37 +58,19 @@ foreach net [[ord::get_db_block] getNets] {
 puts "ECO: $unrouted nets without wires"
 set_thread_count $::env(ROUTE_THREADS)
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch (runs r16 and r25). That net loses its wires too, and the route
-# runs again, at most three times. A pin that fails again stops the stage:
-# in r25 the same flop's pin failed with its net unrouted.
-set block [ord::get_db_block]
-set failed_pins {}
-for {set round 1} {$unrouted > 0} {incr round} {
-    set route_log $build/9_eco_route_$round.log
-    set route [list detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1]
-    if {![catch {tee -file $route_log $route} message]} {
-        break
-    }
-    set channel [open $route_log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {$round == 3 || [llength $pins] == 0} {
-        error $message
-    }
-    foreach {line pin} $pins {
-        if {$pin in $failed_pins} {
-            error "$pin has no access point again"
-        }
-        lappend failed_pins $pin
-        set slash [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
+# Every signal net is routed again from the global routes. On the routed
+# slice the router's first pass found violations across the die with no
+# edit at all (347 at 30% of the pass, run r32), and with edits it stopped
+# with DRT-1231 on pins of untouched flops, on other pins each time their
+# nets lost their wires (runs r16, r25 and r32). A route from global
+# routes alone is the route stage's, which runs clean.
+if {$unrouted > 0} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "ECO: [$net getName] routed again for $pin"
     }
+    detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
 }
 
 # --------------------------------------------------------------------------

@@ -27,9 +27,10 @@ slice gave SIGNOFF PASS (29 checks, the `levels` check among them). DRC
 passed at the default windows and at seeds 2 and 3 at both levels. Flat timing of both levels meets setup and hold in `func`
 and `shift` at SS and FF, but three of the slice's port budgets do not
 hold on the routed cluster (one row in `signoff/pending`). Every other
-check of the project's own passed on r32. The ECO stage still stops in
-the slice's detailed route with DRT-1231, so both levels hand on their
-final stage, and release 1.0 is not made.
+check of the project's own passed on r32. The ECO stage runs through at
+both levels since r32, with nothing to repair on either final database,
+so both levels hand on their signed-off final stage. Release 1.0 is not
+made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -116,12 +117,10 @@ where a check misses:
   `sns_trim[0]` 335.3 ps against 300 ps, since the delay cells of the
   cluster's `shift` hold repair sit on the trim registers' nets that feed
   all four slices; and `scan_out[1]` 757.2 ps against 755 ps (r32);
-* the ECO stage's incremental detailed route stops with DRT-1231 on pins
-  of flops that no edit touched. In r32 the ECO kept every untouched cell
-  locked in place, so a moved cell is not the cause; the router's
-  violations grew from 926 to 2,799 over three rounds with other pins
-  failing each time, and the run was stopped (r16, r25, r32). No level
-  hands on an ECO database;
+* the ECO stage reroutes every signal net from global routes, since the
+  router's incremental pass on a routed database stopped with DRT-1231 on
+  untouched flops (r16, r25, r32); its route took 36 minutes at the
+  slice, and its databases have not been signed off;
 * hand-off release 1.0 is not made, since the flat timing run fails on
   the three budgets and `make signoff` has not been run from a clean
   checkout; `make handoff` built the hand-off folder from the results of
@@ -152,7 +151,7 @@ the ASAP7 kit with its fakeregfile macros in place (`$FLOW_HOME`,
 | `make slice` | the slice from synthesis to GDS, its pictures and its views |
 | `make cluster` | the cluster from synthesis to GDS with the slice's GDS merged, its pictures and its views |
 | `make sad_slice-place` | one stage (also `-synth`, `-floorplan`, `-scan`, `-pdn`, `-repair`, `-clock`, `-groute`, `-route`, `-final`, and the same for `sad_cluster`) |
-| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift repair, the level's edits and func repair of what misses on the extraction, incremental route, fill and SPEF (`9_eco`); it stopped in the slice's detailed route (r16, r25) |
+| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift repair, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); it ran through at both levels in r32 |
 | `make sad_slice-clock`, `make sad_slice-route` | the stage and its report of the scan shift mode (`6_clock_shift.rpt`, `8_route_shift.rpt`), timed with the sign-off SDC of `shift` (the same for `sad_cluster`) |
 | `make bumps`, `make check-bumps` | write the cluster's bump map into its sign-off configuration, or check that the committed map is this grid's |
 | `make model` | the Murphi models of the tracker |
