@@ -11,7 +11,7 @@ Run r32 built both levels from synthesis at commit ``813d3c0`` on a new
 machine. It carries two fixes of the misses that r29 and r31 left: the
 slice repairs slew and load on global routes with wider margins, and the
 cluster repairs ``shift`` hold on its global routes, in a session of its
-own, before detailed routing.
+own, before detailed routing. Section 9 adds the cluster trial r33.
 
 1 Slice: slew at FF
 ===================
@@ -221,7 +221,14 @@ of the budget split, not of a path:
   ``HB4xp67`` delay cell, inverter and buffer. The delay cells are the
   ``shift`` hold repair's on global routes (nine cells for ``sns_start``
   and eight trim bits), so they count against every slice's input budget,
-  including the slices that did not need them.
+  including the slices that did not need them. Flat timing holds the
+  paths through these pins by 154.9 ps at FF in ``shift``, and the
+  slice's FF view asks a hold of -71.0 ps there, so the miss that the
+  shift session repaired was not real. That session loads both corners,
+  and it gave the combinational ``clk_sns`` of the ``shift`` mode the slow
+  corner's latency at the fast corner too. A session with the fast corner
+  alone on the same global routes read the slices' ``clk_sns`` pins at
+  302.7 ps and the worst of these paths at +105.8 ps (section 9).
 * ``scan_out``: 2.2 ps over on slice 3, in the same class as r28's.
 
 The excerpts and the clock and budget tables are in ``r32_flat_timing/``.
@@ -304,3 +311,49 @@ databases were not signed off.
 
 Not run on r32: ``make signoff`` from a clean checkout and the release
 run.
+
+9 Trial r33: the shift session at the fast corner alone
+=======================================================
+
+Run r33 rebuilt the cluster from its global route database with the
+shift session loading the fast corner alone, the rest of the flow as in
+r32. The session found no hold miss (worst +9.8 ps, a scan input of the
+RS station) and put in no cell. The detailed route ended with 0
+violations after 2,248 s. The flow's final stage then read setup -0.6 ps,
+and the whole sign-off run failed on it alone:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 277 s
+           fail setup/func/SS: -0.000584 ns (at least 0), u_slice1/spn_req_vld to u_xc_station/g_slice[2].u_queue.g_entry[3].u_gate.u_icg/ENA; 2 of 14056 endpoints miss, by 0.000697 ns in all
+   SIGNOFF FAIL sad_cluster (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table compares the two builds.
+
+=================================  ==============  ==============
+Figure                             r32             r33
+=================================  ==============  ==============
+Shift session delay cells          9               0
+Setup, func SS (sign-off, ps)      +11.1           -0.6
+Hold, FF (sign-off, ps)            +9.6            +9.0
+Flat setup, func SS (ps)           +2.2            -9.7
+Flat hold, FF (ps)                 +3.2            +1.6
+Budget sns_start, sns_trim (ps)    335.3           250.9
+Budget spn_req_vld (ps)            765.1           777.0
+Budget scan_out (ps)               757.2           757.5
+=================================  ==============  ==============
+
+Without the delay cells the sensor input budget holds (250.9 ps against
+300 ps) and flat hold through those pins stays positive, which confirms
+that the cells were not needed. The worst setup path is the same as in
+r32: slice 1's ``spn_req_vld`` into an XC station queue's clock gate,
+which moved by 11.7 ps with the changed placement and routes. Its
+margin, not the shift session, decides the verdict. The scan shift
+simulation of the r33 cluster passed.
+
+The flow was set back to the r32 session, so that the committed flow
+builds the signed-off pair. The fast-corner session goes back in together
+with more setup margin on slice 1's valid into the XC station, and with
+the clock offset between the slices that the valid's budget shows
+(section 6).
+

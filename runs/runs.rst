@@ -65,6 +65,7 @@ r32    sad_cluster  sign-off        +11.1     0         +22.3 / +9.6    0       
 r32    both         flat timing     +2.2      --        +22.3 / +3.2    --        --     --              r32_closure.rst
 r32    sad_slice    ECO route       +4.9      0         +31.0 / +6.7    --        0      58.9%           r32_closure.rst
 r32    sad_cluster  ECO             +4.1      0         +28.8 / +9.6    --        --     69.4%           r32_closure.rst
+r33    sad_cluster  sign-off        -0.6      -0.7      +24.9 / +9.0    0         0      69.4%           r32_closure.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

@@ -116,7 +116,10 @@ where a check misses:
   at slice 1, whose registers are clocked 32.2 ps after slice 2's;
   `sns_trim[0]` 335.3 ps against 300 ps, since the delay cells of the
   cluster's `shift` hold repair sit on the trim registers' nets that feed
-  all four slices; and `scan_out[1]` 757.2 ps against 755 ps (r32);
+  all four slices. That repair answers a miss that only its two-corner
+  session sees; the trial r33 at the fast corner alone put in no cell and
+  met the budget (250.9 ps), but missed setup by 0.6 ps on slice 1's
+  `spn_req_vld` and was not kept; and `scan_out[1]` 757.2 ps against 755 ps (r32);
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
   untouched flops (r16, r25, r32); its route took 36 minutes at the
