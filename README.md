@@ -24,12 +24,13 @@ slice is in `runs/img/sad_slice_routed.png` (run r32).
 both levels from synthesis at commit `813d3c0`. One whole sign-off run of
 the slice gave SIGNOFF PASS (28 checks), and one of the cluster with that
 slice gave SIGNOFF PASS (29 checks, the `levels` check among them). DRC
-passed at the default windows and at seeds 2 and 3 at both levels. Flat timing of both levels meets setup and hold in `func`
-and `shift` at SS and FF, but three of the slice's port budgets do not
-hold on the routed cluster (one row in `signoff/pending`). Every other
+passed at the default windows and at seeds 2 and 3 at both levels. Flat
+timing of both levels meets setup and hold in `func` and `shift` at SS
+and FF, but three of the slice's port budgets do not hold on the routed
+cluster (one row in `signoff/pending`). Every other
 check of the project's own passed on r32. The ECO stage runs through at
-both levels since r32, with nothing to repair on either final database,
-so both levels hand on their signed-off final stage. Release 1.0 is not
+both levels since r32 (two hold buffers at the slice, no edit at the
+cluster), and both levels hand on their signed-off final stage. Release 1.0 is not
 made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
@@ -119,7 +120,8 @@ where a check misses:
   all four slices. That repair answers a miss that only its two-corner
   session sees; the trial r33 at the fast corner alone put in no cell and
   met the budget (250.9 ps), but missed setup by 0.6 ps on slice 1's
-  `spn_req_vld` and was not kept; and `scan_out[1]` 757.2 ps against 755 ps (r32);
+  `spn_req_vld` and was not kept; and `scan_out[1]` 757.2 ps against
+  755 ps (r32);
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
   untouched flops (r16, r25, r32); its route took 36 minutes at the
@@ -127,7 +129,8 @@ where a check misses:
 * hand-off release 1.0 is not made, since the flat timing run fails on
   the three budgets and `make signoff` has not been run from a clean
   checkout; `make handoff` built the hand-off folder from the results of
-  r25 and r27 and was not run on r28 or r32;
+  r25 and r27, and on r32 it was stopped after rerunning the slice's
+  sign-off (PASS again);
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
