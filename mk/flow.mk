@@ -177,7 +177,13 @@ $(foreach design,sad_slice sad_cluster,$(eval $(call flow_stages,$(design))))
 
 # Scan shift mode of a stage, timed in a session of its own with the
 # sign-off SDC of the mode
-run_shift     = STAGE=$(2) PARASITICS=$(3) $(call run_openroad,$(1),flow/lib/shift_timing.tcl,$(BUILD)/$(1)/$(2)_shift.log)
+# The shift report of a stage, one session a corner: the slow session
+# extracts where asked, and the fast one reads that extraction
+run_shift     = STAGE=$(2) PARASITICS=$(3) MODE_CORNER=slow \
+                $(call run_openroad,$(1),flow/lib/shift_timing.tcl,$(BUILD)/$(1)/$(2)_shift_slow.log) && \
+                STAGE=$(2) PARASITICS=$(if $(filter extract,$(3)),$(BUILD)/$(1)/$(2)_shift.spef,$(3)) MODE_CORNER=fast \
+                $(call run_openroad,$(1),flow/lib/shift_timing.tcl,$(BUILD)/$(1)/$(2)_shift_fast.log) && \
+                cat $(BUILD)/$(1)/$(2)_shift_slow.rpt $(BUILD)/$(1)/$(2)_shift_fast.rpt > $(BUILD)/$(1)/$(2)_shift.rpt
 
 define eco_stages
 

@@ -7,14 +7,21 @@ source flow/lib/asap7.tcl
 source flow/$::env(DESIGN)/setup.tcl
 set build build/$design
 
-# Slow and fast corners, as in every stage
+# Slow and fast corners, as in every stage, unless the session names its
+# corners in mode_corners. With both loaded, a clock that the mode builds
+# from gates (the shift mode's clk_sns) gets the slow corner's latency at
+# the fast one too, so a session that judges hold at FF loads FF alone.
 suppress_message STA 1212
-define_corners slow fast
-foreach lib [concat [dict get $std_libs SS LVT] [dict get $std_libs SS SLVT] $macro_libs_slow] {
-    read_liberty -corner slow $lib
+if {![info exists mode_corners]} {
+    set mode_corners {slow fast}
 }
-foreach lib [concat [dict get $std_libs FF LVT] [dict get $std_libs FF SLVT] $macro_libs_fast] {
-    read_liberty -corner fast $lib
+set corner_libs(slow) [concat [dict get $std_libs SS LVT] [dict get $std_libs SS SLVT] $macro_libs_slow]
+set corner_libs(fast) [concat [dict get $std_libs FF LVT] [dict get $std_libs FF SLVT] $macro_libs_fast]
+define_corners {*}$mode_corners
+foreach corner $mode_corners {
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
 }
 read_db $stage_input
 

@@ -1,14 +1,14 @@
 # ==========================================================================
 # report_mode.tcl
-# Slack report of one mode at both corners
+# Slack report of one mode at the corners of its session
 # ==========================================================================
 
-# Slack of one mode at both corners, its failing endpoint counts and its
-# worst endpoints and paths
+# Slack of one mode at each corner loaded (mode_corners of load_mode.tcl),
+# its failing endpoint counts and its worst endpoints and paths
 proc report_mode {mode name file} {
     set channel [open $file w]
-    puts $channel "Stage $name, mode $mode"
-    foreach corner {slow fast} {
+    puts $channel "Stage $name, mode $mode, corners $::mode_corners"
+    foreach corner $::mode_corners {
         set scene [sta::find_scene $corner]
         puts $channel [format "%-22s %.1f" wns_${corner}_ps [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
         puts $channel [format "%-22s %.1f" tns_${corner}_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
