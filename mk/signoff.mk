@@ -5,14 +5,17 @@
 
 SIGNOFF ?= signoff
 
-.PHONY: signoff signoff-slice signoff-cluster bumps check-bumps
+# Options of the whole runs, such as --record
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-slice signoff-cluster bumps check-bumps release
 
 # Each level's whole sign-off run, into build/signoff/NAME
 signoff-slice: $(SLICE_LAYOUT).gds $(SLICE_VIEWS)
-	$(SIGNOFF) run signoff/sad_slice.toml
+	$(SIGNOFF) run signoff/sad_slice.toml $(SIGNOFF_ARGS)
 
 signoff-cluster: $(CLUSTER_LAYOUT).gds $(CLUSTER_VIEWS)
-	$(SIGNOFF) run signoff/sad_cluster.toml
+	$(SIGNOFF) run signoff/sad_cluster.toml $(SIGNOFF_ARGS)
 
 # The cluster's bump map, written from its power grid into the sign-off
 # configuration, and a check that the committed map matches the grid
@@ -55,3 +58,17 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The release: every step of make signoff, whose whole runs write their
+# figures to runs/signoff.csv, then each level's run with the release bars,
+# which judge those figures, into folders of their own so that the whole
+# runs' netlists and parasitics stay for the flat timing and the hand-off.
+# Every part runs even when one before it failed, and the last line gives
+# the verdict of all three.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record || status=1; \
+	$(SIGNOFF) run signoff/sad_slice.toml --release --out $(SIGNOFF_DIR)/release/sad_slice || status=1; \
+	$(SIGNOFF) run signoff/sad_cluster.toml --release --out $(SIGNOFF_DIR)/release/sad_cluster || status=1; \
+	if [ $$status -eq 0 ]; then echo "release: passed"; else echo "release: FAILED"; fi; \
+	exit $$status
