@@ -41,11 +41,12 @@ sad_cluster_ROUTE_INPUT := 7_groute_shift
 sad_slice_ROUTE_THREADS   := 12
 sad_cluster_ROUTE_THREADS := 14
 
-# Layout that each level hands on. Both final stages pass sign-off (run
-# r32) with nothing for the ECO stage (9_eco) to repair, and an ECO
-# database hands on only after a sign-off run of its own.
+# Layout that each level hands on. The slice's final stage passes
+# sign-off with nothing for the ECO stage to repair (run r32). The
+# cluster's final stage missed hold at FF on one endpoint (run r34), so it
+# hands on its ECO database (9_eco), which has a sign-off run of its own.
 sad_slice_LAYOUT   := 6_final
-sad_cluster_LAYOUT := 6_final
+sad_cluster_LAYOUT := 9_eco
 SLICE_LAYOUT       := $(BUILD)/sad_slice/$(sad_slice_LAYOUT)
 CLUSTER_LAYOUT     := $(BUILD)/sad_cluster/$(sad_cluster_LAYOUT)
 

@@ -20,7 +20,7 @@ $(SIGNOFF_DIR)/sad_slice/report.json:   $(call stamp,$(SLICE_LAYOUT).gds $(SLICE
 $(SIGNOFF_DIR)/sad_cluster/report.json: $(call stamp,$(CLUSTER_LAYOUT).gds $(CLUSTER_VIEWS))
 
 $(SIGNOFF_DIR)/%/report.json:
-	$(SIGNOFF) run signoff/$*.toml
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_VARS_$*)
 
 # --------------------------------------------------------------------------
 # Flat timing reports

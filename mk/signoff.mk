@@ -8,6 +8,10 @@ SIGNOFF ?= signoff
 # Options of the whole runs, such as --record
 SIGNOFF_ARGS ?=
 
+# The stage each level hands on, for its sign-off configuration
+SIGNOFF_VARS_sad_slice   :=
+SIGNOFF_VARS_sad_cluster := -D layout=$(sad_cluster_LAYOUT)
+
 .PHONY: signoff signoff-slice signoff-cluster bumps check-bumps release
 
 # Each level's whole sign-off run, into build/signoff/NAME
@@ -15,7 +19,7 @@ signoff-slice: $(SLICE_LAYOUT).gds $(SLICE_VIEWS)
 	$(SIGNOFF) run signoff/sad_slice.toml $(SIGNOFF_ARGS)
 
 signoff-cluster: $(CLUSTER_LAYOUT).gds $(CLUSTER_VIEWS)
-	$(SIGNOFF) run signoff/sad_cluster.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/sad_cluster.toml $(SIGNOFF_VARS_sad_cluster) $(SIGNOFF_ARGS)
 
 # The cluster's bump map, written from its power grid into the sign-off
 # configuration, and a check that the committed map matches the grid
@@ -69,6 +73,6 @@ release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record || status=1; \
 	$(SIGNOFF) run signoff/sad_slice.toml --release --out $(SIGNOFF_DIR)/release/sad_slice || status=1; \
-	$(SIGNOFF) run signoff/sad_cluster.toml --release --out $(SIGNOFF_DIR)/release/sad_cluster || status=1; \
+	$(SIGNOFF) run signoff/sad_cluster.toml $(SIGNOFF_VARS_sad_cluster) --release --out $(SIGNOFF_DIR)/release/sad_cluster || status=1; \
 	if [ $$status -eq 0 ]; then echo "release: passed"; else echo "release: FAILED"; fi; \
 	exit $$status

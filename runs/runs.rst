@@ -66,6 +66,10 @@ r32    both         flat timing     +2.2      --        +22.3 / +3.2    --      
 r32    sad_slice    ECO route       +4.9      0         +31.0 / +6.7    --        0      58.9%           r32_closure.rst
 r32    sad_cluster  ECO             +4.1      0         +28.8 / +9.6    --        --     69.4%           r32_closure.rst
 r33    sad_cluster  sign-off        -0.6      -0.7      +24.9 / +9.0    0         0      69.4%           r32_closure.rst
+r34    sad_cluster  sign-off        +21.2     0         +21.2 / -8.4    0         0      69.4%           r34_closure.rst
+r35    sad_cluster  global route    --        --        --              --        --     69.4%           r34_closure.rst
+r34    sad_cluster  ECO, sign-off   +25.0     0         +23.0 / +7.7    0         0      69.4%           r34_closure.rst
+r34    both         flat timing     +17.2     --        +23.0 / +6.8    --        --     --              r34_closure.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

@@ -7,10 +7,15 @@ include = ["signoff/sad_cluster.limits.toml", "signoff/sad_cluster_bumps.toml"]
 design  = "design.json"
 patience = 4
 
+# The stage that the cluster hands on (sad_cluster_LAYOUT in mk/flow.mk),
+# which make passes with -D layout=
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/sad_cluster/1_synth.v"
-odb   = "build/sad_cluster/6_final.odb"
-gds   = "build/sad_cluster/6_final.gds"
+odb   = "build/sad_cluster/$layout.odb"
+gds   = "build/sad_cluster/$layout.gds"
 
 # Modes
 [[mode]]

@@ -13,7 +13,11 @@ set eco_hold_margin  0
 # layout, and the resizer estimates the nets that it adds or changes again.
 proc read_layout_parasitics {spef} {
     estimate_parasitics -placement
-    foreach corner {slow fast} {
+    set corners {slow fast}
+    if {[info exists ::mode_corners]} {
+        set corners $::mode_corners
+    }
+    foreach corner $corners {
         read_spef -corner $corner $spef
     }
 }

@@ -7,6 +7,12 @@ set stage_input  build/$::env(DESIGN)/6_final.odb
 set stage_output build/$::env(DESIGN)/9_eco_shift.odb
 set clock_tree_built 1
 set mode shift
+
+# Hold at the fast corner alone. With both corners loaded the shift mode's
+# clk_sns took the slow latency at FF, and hold repair on global routes put
+# nine delay cells on the sensor trim nets for a miss that was not there
+# (runs r32 and r33). Shift setup has over 2 ns at SS (run r34).
+set mode_corners fast
 source flow/lib/load_mode.tcl
 source flow/lib/report.tcl
 source flow/lib/report_mode.tcl
@@ -29,12 +35,9 @@ start_global_routes $build/9_eco_shift_congestion.rpt
 read_layout_parasitics $build/6_final.spef
 report_mode shift eco_shift_before $build/9_eco_shift_before.rpt
 
-# Setup, then hold, against the ECO's margins. Shift paths go through the
-# scan multiplexers and the test inputs, which the flow's SDC times only in
-# part (scan_en over five cycles, no hold from rst_n). On a routed database
-# the buffering moves of setup repair build their trees from global routes
-# and crash in getPinGridPositions, so setup is repaired by sizing only.
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 80 -sequence "vt_swap,sizeup"
+# Hold against the ECO's margin. Shift paths go through the scan
+# multiplexers and the test inputs, which the flow's SDC times only in part
+# (scan_en over five cycles, no hold from rst_n).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -max_utilization 80
 

@@ -1,7 +1,23 @@
 # ==========================================================================
 # global_route_repaired.tcl
-# Cluster edits after repair: the divider's scan hop
+# Cluster edits after repair: setup on routed wires, the divider's scan hop
 # ==========================================================================
+
+# Long wires of the spine read slower once routed than on global routes,
+# while the clock read faster. On slice 1's spine valid into the XC
+# station's queue clock gates (run r33) the wire to the station's load
+# buffer read 69.8 ps on global routes and 79.4 ps routed, and the one
+# after it 31.9 and 39.8 ps; on slice 3's scan output to the bottom pin
+# the two long wires read 41.9 and 14.5 ps, then 58.0 and 24.0 ps. The
+# first path's slack fell from +29.6 ps on global routes to -0.6 ps routed.
+# Setup is therefore repaired once more with the data wires 25% slower
+# than the estimate, on top of the sign-off derate (1.05 in derate.sdc),
+# and hold again after it at the sign-off derate.
+set routed_wire_factor 1.25
+set_timing_derate -late -net_delay -data [expr {1.05 * $routed_wire_factor}]
+repair_timing -setup -setup_margin $setup_margin -max_utilization 80
+source constraints/derate.sdc
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 80
 
 # The divider's flop is clocked from the port about 250 ps ahead of the
 # tree's leaves, so its scan hop carries about 250 ps of delay cells and

@@ -15,23 +15,23 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of run r32 (196.416 x 336.192 um): the
+The picture is the routed cluster of run r34 after its ECO stage
+(196.416 x 336.192 um): the
 four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
 slice is in `runs/img/sad_slice_routed.png` (run r32).
 
-**Status: both levels pass sign-off; not yet released.** Run r32 built
-both levels from synthesis at commit `813d3c0`. One whole sign-off run of
-the slice gave SIGNOFF PASS (28 checks), and one of the cluster with that
-slice gave SIGNOFF PASS (29 checks, the `levels` check among them). DRC
-passed at the default windows and at seeds 2 and 3 at both levels. Flat
-timing of both levels meets setup and hold in `func` and `shift` at SS
-and FF, but three of the slice's port budgets do not hold on the routed
-cluster (one row in `signoff/pending`). Every other
-check of the project's own passed on r32. The ECO stage runs through at
-both levels since r32 (two hold buffers at the slice, no edit at the
-cluster), and both levels hand on their signed-off final stage. Release 1.0 is not
-made.
+**Status: both levels pass sign-off; one slice budget misses in flat
+timing, so the design is not signed off; not yet released.** The slice
+of run r32 (commit `813d3c0`) gave SIGNOFF PASS (28 checks). The cluster
+of run r34, rebuilt from its global route stage on that slice, hands on
+its ECO database: one whole sign-off run of it gave SIGNOFF PASS (30
+checks, the `levels` check among them). DRC passed at the default windows
+and at seeds 2 and 3 at the slice (r32); for the r34 cluster see the
+targets table. Flat timing of both levels meets setup and hold in `func`
+and `shift` at SS and FF, and every slice budget holds but the spine
+valid's, 5.7 ps over (the one row in `signoff/pending`). Every other check
+of the project's own passed. Release 1.0 is not made.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -41,44 +41,45 @@ checks' reset condition (r14).
 ## Targets and results
 
 The figures come from the runs named in the last column (records in
-`runs/`), built at commit `470817f` (r21 and r22) and, for r32, at commit
-`813d3c0`. "Sign-off" marks a figure of the sign-off command's own run,
+`runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
+`813d3c0`, and for r34 (the cluster's global route stage onwards, with its
+ECO stage) from the flow of the commit that records it. "Sign-off" marks a figure of the sign-off command's own run,
 with parasitics that it extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +2.3 ps (sign-off) | r32 |
 | Hold, slice | SS and FF | +30.2 ps at SS, +8.2 ps at FF (sign-off) | r32 |
-| Core clock, cluster | 909 ps at SS | setup slack +11.1 ps (sign-off) | r32 |
-| Hold, cluster | SS and FF | +22.3 ps at SS, +9.6 ps at FF in `func` and in `shift` (sign-off) | r32 |
-| Scan shift | 200 MHz | setup +854.2 ps (slice) and +2,010.6 ps (cluster) at SS; hold as in `func` (sign-off) | r32 |
+| Core clock, cluster | 909 ps at SS | setup slack +25.0 ps (sign-off) | r34 |
+| Hold, cluster | SS and FF | +23.0 ps at SS, +7.7 ps at FF in `func` and in `shift` (sign-off) | r34 |
+| Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,021.4 ps (cluster, r34) at SS; hold as in `func` (sign-off) | r32, r34 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.9% routed | r32 |
-| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r32 |
+| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r34 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 1.3% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 |
+| SLVT share | at most 35% | 1.3% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r34 |
 | Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r32 |
-| Static IR drop, cluster | 2.0% per rail | 0.86% VDD, 0.87% VSS (sign-off, each slice one load) | r32 |
+| Static IR drop, cluster | 2.0% per rail | 0.86% VDD, 0.87% VSS (sign-off, each slice one load) | r34 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r32 |
-| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r32 |
-| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r32 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r32 |
+| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r34 |
+| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r34 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r34 |
 | Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r32 |
-| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r32 |
-| Power | | slice 26.44 mW, cluster 112.5 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32 |
-| Flat timing | no violation, both modes, SS and FF | met: `func` setup +2.2 ps at SS, hold +22.3 ps at SS and +3.2 ps at FF; `shift` hold +3.2 ps at FF; three slice budgets missed by 2.2 to 35.3 ps | r32 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks), cluster PASS (29 checks) | r32 |
+| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r34 |
+| Power | | slice 26.44 mW (r32), cluster 112.5 mW (r34) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32, r34 |
+| Flat timing | no violation, both modes, SS and FF | met: `func` setup +17.2 ps at SS, hold +23.0 ps at SS and +6.8 ps at FF; `shift` hold +6.8 ps at FF; one slice budget missed: `spn_req_vld` 750.7 ps against 745 ps | r34 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, r32), cluster PASS (30 checks, r34 ECO database) | r32, r34 |
 
-The project's own checks on r32 passed: the scan shift simulation
-through all four chains of the slice (2,040 flops each) and through all
-18 chains of the cluster with the routed slice linked in, the four-state
-reset simulation of the cluster with the routed slice linked in, the
-floorplan and Vt checks of both levels, the slice's sensor drop, the
-cluster's share of it and the instance check of every sensor and SRAM
-(whose two bad-input cases are both caught). Flat timing fails on three
-slice budgets only (see the open list).
+The project's own checks passed: on r32 the scan shift simulation
+through all four chains of the slice (2,040 flops each), the slice's
+floorplan check and its sensor drop; on the r34 cluster with the r32
+slice the scan shift simulation through all 18 chains of the cluster, the
+four-state reset simulation, the cluster's floorplan check, the Vt check,
+the cluster's share of the sensor drop and the instance check of every
+sensor and SRAM (whose two bad-input cases are both caught). Flat timing
+fails on one slice budget only (see the open list).
 
 ## Closed and open
 
@@ -109,28 +110,37 @@ repairs `shift` hold on its global routes before detailed routing), and
 the sensor's wire keep-out (the sensor's LEF opens M4 only at its pins
 since r29).
 
+Closed in r34 (`runs/r34_closure.rst`): the sensor input budget (the
+cluster's `shift` hold repair on global routes and the shift reports now
+load one corner a session, so no delay cell sits on the trim nets: 247.2
+ps against 300 ps), the scan output budget (the slices' clock pins are
+sized to within 0.7 ps of their target on global routes: 737.4 ps
+against 755 ps), and the setup margin of the spine valid into the XC
+station (setup repaired once more on global routes with the data wires
+25% slower, as the routed spine reads: +25.0 ps at sign-off, r32 +11.1
+ps). The one hold miss that this left at FF (-8.4 ps, the XC credit
+counter) was repaired in the cluster's ECO stage, whose database the
+cluster now hands on.
+
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
-* flat timing: three slice budgets do not hold on the routed cluster at
-  SS, while every flat path meets: `spn_req_vld` 765.1 ps against 745 ps
-  at slice 1, whose registers are clocked 32.2 ps after slice 2's;
-  `sns_trim[0]` 335.3 ps against 300 ps, since the delay cells of the
-  cluster's `shift` hold repair sit on the trim registers' nets that feed
-  all four slices. That repair answers a miss that only its two-corner
-  session sees; the trial r33 at the fast corner alone put in no cell and
-  met the budget (250.9 ps), but missed setup by 0.6 ps on slice 1's
-  `spn_req_vld` and was not kept; and `scan_out[1]` 757.2 ps against
-  755 ps (r32);
+* flat timing: the spine valid's output budget does not hold on the
+  routed cluster at SS, while every flat path meets: `spn_req_vld` 750.7
+  ps against 745 ps at slice 1 (r32: 765.1 ps), whose registers are
+  clocked 11.3 ps after the top's mean. The clock pins are sized to within
+  0.7 ps on global routes, and the lower slices still come 10 to 12 ps
+  later once routed, the upper ones 3 to 7 ps earlier (r32 and r34). Three
+  attempts are on record (r28, r33, r34); the valid stays listed with this
+  figure, and the design is not signed off;
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
-  untouched flops (r16, r25, r32); its route took 36 minutes at the
-  slice, and its databases have not been signed off;
-* hand-off release 1.0 is not made, since the flat timing run fails on
-  the three budgets and `make signoff` has not been run from a clean
-  checkout; `make handoff` built the hand-off folder from the results of
-  r25 and r27, and on r32 it was stopped after rerunning the slice's
-  sign-off (PASS again);
+  untouched flops (r16, r25, r32); its route took 38 minutes at the
+  cluster (r34). The cluster's ECO of r34 ran by hand with the flow's
+  scripts on the r34 database and has not been rebuilt by make;
+* hand-off release 1.0 is not made: `make release` (added in r34) and
+  `make handoff` have not been run from a clean checkout. A clean
+  checkout rebuilt the r32 slice bit for bit (same netlist and DEF);
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
@@ -157,11 +167,12 @@ the ASAP7 kit with its fakeregfile macros in place (`$FLOW_HOME`,
 | `make slice` | the slice from synthesis to GDS, its pictures and its views |
 | `make cluster` | the cluster from synthesis to GDS with the slice's GDS merged, its pictures and its views |
 | `make sad_slice-place` | one stage (also `-synth`, `-floorplan`, `-scan`, `-pdn`, `-repair`, `-clock`, `-groute`, `-route`, `-final`, and the same for `sad_cluster`) |
-| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift repair, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); it ran through at both levels in r32 |
+| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); the cluster hands on its ECO database (r34) |
 | `make sad_slice-clock`, `make sad_slice-route` | the stage and its report of the scan shift mode (`6_clock_shift.rpt`, `8_route_shift.rpt`), timed with the sign-off SDC of `shift` (the same for `sad_cluster`) |
 | `make bumps`, `make check-bumps` | write the cluster's bump map into its sign-off configuration, or check that the committed map is this grid's |
 | `make model` | the Murphi models of the tracker |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then every check of the project's own (hours) |
+| `make release` | `make signoff` with both whole sign-off runs writing `runs/signoff.csv`, then each level's run with the release bars (`signoff run --release`), which judge those figures; one verdict at the end |
 | `make handoff RUN=NAME` | the folder `build/handoff` for chip integration with its manifest, after the sign-off runs and flat timing where they are out of date (integration notes, section 8) |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset simulations on a netlist |
 | `make check-floorplan`, `check-vt`, `check-sensor`, `flat-timing` | the project's own checks of targets that the sign-off command does not measure |
