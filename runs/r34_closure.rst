@@ -203,7 +203,10 @@ Drop VDD / VSS (%)                 0.86 / 0.87     0.86 / 0.87
 Power (mW)                         112.48          112.50
 =================================  ==============  ==============
 
-The worst setup path is slice 1's ``spn_req_vld`` into the XC station's
+A second whole run with ``--record``, into a folder of its own, gave
+SIGNOFF PASS again with the same figures; ``runs/signoff.csv`` holds its
+cluster rows, and its slice rows are r32's. DRC passed again alone at seeds 2 and 3 (``--only drc --seed 2`` and
+``--seed 3``, 3 of 3 items each). The worst setup path is slice 1's ``spn_req_vld`` into the XC station's
 queue clock gate, as before, now at +25.0 ps. The port registers' skew at
 FF stands 0.5 ps inside its limit, on the XC station's output registers.
 

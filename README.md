@@ -27,8 +27,7 @@ of run r32 (commit `813d3c0`) gave SIGNOFF PASS (28 checks). The cluster
 of run r34, rebuilt from its global route stage on that slice, hands on
 its ECO database: one whole sign-off run of it gave SIGNOFF PASS (30
 checks, the `levels` check among them). DRC passed at the default windows
-and at seeds 2 and 3 at the slice (r32); for the r34 cluster see the
-targets table. Flat timing of both levels meets setup and hold in `func`
+and at seeds 2 and 3 at both levels (slice r32, cluster r34). Flat timing of both levels meets setup and hold in `func`
 and `shift` at SS and FF, and every slice budget holds but the spine
 valid's, 5.7 ps over (the one row in `signoff/pending`). Every other check
 of the project's own passed. Release 1.0 is not made.
