@@ -12,17 +12,18 @@ Mendoza-SAD Integration Notes
 
 The cluster is delivered as one hard block. The following table lists its
 views and the slice's, all built by ``make`` from the repository into
-``build/``. Both levels' views are written from their routed databases
-(runs r17 and r18). The cluster is not signed off, and its open items stand
-in ``signoff/pending``.
+``build/``. Each level's views are written from the database that it hands
+on: the slice's final stage (run r32) and the cluster's ECO stage (run
+r34). Both pass sign-off, but one slice budget misses in flat timing, so
+the design is not signed off; that item stands in ``signoff/pending``.
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
 =====================  ======================================================  ===========================================
-Netlist                ``build/sad_cluster/6_final.v``                         ``build/sad_slice/6_final.v``
+Netlist                ``build/sad_cluster/9_eco.v``                           ``build/sad_slice/6_final.v``
 Abstract LEF           ``build/sad_cluster/sad_cluster.lef``                   ``build/sad_slice/sad_slice.lef``
 Liberty (SS, TT, FF)   ``build/sad_cluster/sad_cluster_{ss,tt,ff}.lib``        ``build/sad_slice/sad_slice_{ss,tt,ff}.lib``
-GDS                    ``build/sad_cluster/6_final.gds``                       ``build/sad_slice/6_final.gds``
+GDS                    ``build/sad_cluster/9_eco.gds``                         ``build/sad_slice/6_final.gds``
 SPEF                   sign-off output, ``parasitics/CORNER.spef``             sign-off output, ``parasitics/CORNER.spef``
 SDC                    ``constraints/sad_cluster_{func,shift}.sdc``            ``constraints/sad_slice_{func,shift}.sdc``
 =====================  ======================================================  ===========================================
@@ -472,7 +473,7 @@ File                                                       Contents
 ``flat_timing/excerpt_{func,shift}_{SS,FF}.rpt``           flat timing excerpts of each mode and corner (section 5)
 =========================================================  ============================================================
 
-Each SPEF file is the extraction of the level's final stage. The kit has
+Each SPEF file is the extraction of the stage that the level hands on. The kit has
 one extraction rule set, so one file serves every corner. The flat timing
 reports rest on the sign-off runs' own extraction of the same databases.
 The SDC files keep their paths under

@@ -41,8 +41,8 @@ checks' reset condition (r14).
 
 The figures come from the runs named in the last column (records in
 `runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
-`813d3c0`, and for r34 (the cluster's global route stage onwards, with its
-ECO stage) from the flow of the commit that records it. "Sign-off" marks a figure of the sign-off command's own run,
+`813d3c0`, and for r34 (the cluster from its global route stage on, with
+its ECO stage) at commit `f5a6a79`. "Sign-off" marks a figure of the sign-off command's own run,
 with parasitics that it extracted.
 
 | Target | Specification | Measured | Run |
