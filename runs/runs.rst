@@ -70,6 +70,8 @@ r34    sad_cluster  sign-off        +21.2     0         +21.2 / -8.4    0       
 r35    sad_cluster  global route    --        --        --              --        --     69.4%           r34_closure.rst
 r34    sad_cluster  ECO, sign-off   +25.0     0         +23.0 / +7.7    0         0      69.4%           r34_closure.rst
 r34    both         flat timing     +17.2     --        +23.0 / +6.8    --        --     --              r34_closure.rst
+r36    sad_cluster  ECO, sign-off   +11.6     0         +22.2 / +10.6   0         0      69.4%           r36_clock_trim_trial.rst
+r36    both         flat timing     +6.2      --        +22.2 / +7.4    --        --     --              r36_clock_trim_trial.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

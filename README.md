@@ -129,9 +129,18 @@ where a check misses:
   ps against 745 ps at slice 1 (r32: 765.1 ps), whose registers are
   clocked 11.3 ps after the top's mean. The clock pins are sized to within
   0.7 ps on global routes, and the lower slices still come 10 to 12 ps
-  later once routed, the upper ones 3 to 7 ps earlier (r32 and r34). Three
-  attempts are on record (r28, r33, r34); the valid stays listed with this
-  figure, and the design is not signed off;
+  later once routed, the upper ones 3 to 7 ps earlier (r32 and r34). Four
+  attempts are on record (r28, r33, r34, r36). In trial r36 the ECO stage
+  trimmed the clock pins again on the extraction, which brought slice 1
+  to within 1.3 ps of the mean, but its reroute laid the valid's spine
+  wire 9 ps slower, so the figure came to 751.8 ps, and the earlier launch
+  broke the spine request's hold minimum (-72.5 ps against -70 ps); the
+  edit was not kept (`runs/r36_clock_trim_trial.rst`). The valid stays
+  listed with r34's figure, and the design is not signed off;
+* the cluster does not rebuild bit for bit: a clean checkout agrees up to
+  global placement, and the repair stage's `optimize_mirroring` gave a
+  wire length 0.4 um apart on identical inputs at a fixed thread count
+  (r36 record, section 4), so a rebuild has figures of its own;
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
   untouched flops (r16, r25, r32); its route took 38 minutes at the
