@@ -13,9 +13,11 @@ Mendoza-SAD Integration Notes
 The cluster is delivered as one hard block. The following table lists its
 views and the slice's, all built by ``make`` from the repository into
 ``build/``. Each level's views are written from the database that it hands
-on: the slice's final stage (run r32) and the cluster's ECO stage (run
-r34). Both pass sign-off, but one slice budget misses in flat timing, so
-the design is not signed off; that item stands in ``signoff/pending``.
+on: the slice's final stage and the cluster's ECO stage, as the release
+run r37 built them from a clean checkout (its slice is r32's, bit for
+bit). Both pass sign-off, but flat timing misses one path and one slice
+budget (section 3.2), so the design is not signed off; that item stands
+in ``signoff/pending``.
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
@@ -152,43 +154,35 @@ the Liberty views carry for timing.
 
 ``make check-instances`` reports every sensor and SRAM instance of the
 four slices as placed in the cluster (R0 and MY). The following table
-gives its figures for the sensors on run r28: the objects of
+gives its figures for the sensors on the release run r37: the objects of
 either level inside the keep-out, the pins reached, the supply vias on the
 rail with the fewest, and the static drop at the sensor's supply pins in
 percent of 0.70 V, as the slice's share (limit 0.3%) plus the cluster's
 share at the slice's straps over the sensor (limit 0.7%, from ``make
 sensor-grid``), against 1.0% in all.
 
-==========  ===========  ============  ====  ====  =================  =================
-Instance    Orientation  Cells, wires  Pins  Vias  VDD drop           VSS drop
-==========  ===========  ============  ====  ====  =================  =================
-u_slice0    R0           0, 4          21    1     0.137+0.517=0.654  0.150+0.306=0.457
-u_slice1    MY           0, 4          21    1     0.137+0.515=0.652  0.150+0.304=0.455
-u_slice2    R0           0, 4          21    1     0.137+0.481=0.618  0.150+0.255=0.406
-u_slice3    MY           0, 4          21    1     0.137+0.476=0.613  0.150+0.250=0.401
-==========  ===========  ============  ====  ====  =================  =================
+==========  ===========  ============  =====  ====  =================  =================
+Instance    Orientation  Cells, wires  Pins   Vias  VDD drop           VSS drop
+==========  ===========  ============  =====  ====  =================  =================
+u_slice0    R0           0, 0          21/21  1     0.137+0.518=0.655  0.150+0.309=0.459
+u_slice1    MY           0, 0          21/21  1     0.137+0.515=0.652  0.150+0.306=0.456
+u_slice2    R0           0, 0          21/21  1     0.137+0.482=0.619  0.150+0.257=0.408
+u_slice3    MY           0, 0          21/21  1     0.137+0.477=0.614  0.150+0.252=0.402
+==========  ===========  ============  =====  ====  =================  =================
 
-Every instance meets its drop limits and has no cell in its keep-out,
-but the check fails on r28 at each instance on four wire shapes of the
-slice's ``sensor_trim[3]``. Two M4 segments of that net reach 24 nm inside
-the sensor's pin edge, away from its pins, in the 0.144 um strip along
-that edge that the sensor's LEF leaves open on M4 for pin access, and the
-check allows M4 only within 0.05 um of a pin. The check passed on r25 and
-r27, whose slice route kept to the pins. On r21 and r22 it failed at each
-instance on one wire of the sensor's own ``sensor_code[3]`` net, which it
-took for M4 over the body beyond the 0.05 um around the pin that it allows
-for pin access. The shape is the V4 at the pin of section 2.1, whose
-bounding box the check read on both of its layers: the M4 enclosure lies
-within the allowance and only the M5 enclosure reached 9 nm past it (run
-r25). The check now reads each layer of a via with its own box. On the
-same databases it failed, as it must, on a slice cell moved into the
-keep-out and on a slice wire drawn on M3 over the sensor (``make
-check-instances-cases``, run r27). Each sensor's M5
-stripes meet one M6 strap of their net, so each rail has a single via
-stack. The SRAMs' pins are all reached (155 and 152), their obstructions
-are kept and each of their M4 rails has at least 8 (target) and 6
-(parking) supply vias. The analysis counts each SRAM at its Liberty power
-on the workload plus 3 mW (run r19).
+Every instance meets its drop limits and has neither a cell nor a signal
+wire of either level in its keep-out. The check allows M4 only within
+0.05 um of a sensor pin, for pin access, and reads each layer of a via
+with its own box. It failed on r28 on two M4 segments of the slice's
+``sensor_trim[3]`` inside the strip that the sensor's LEF then left open
+along its pin edge, which the LEF closes since r29 (section 2.1). It
+fails, as it must, on a slice cell moved into the keep-out and on a slice
+wire drawn on M3 over the sensor (``make check-instances-cases``, caught
+on r27 and on r34). Each sensor's M5 stripes meet one M6 strap of their
+net, so each rail has a single via stack. The SRAMs' pins are all reached
+(155 and 152), their obstructions are kept and each of their M4 rails has
+at least 8 (target) and 6 (parking) supply vias. The analysis counts each
+SRAM at its Liberty power on the workload plus 3 mW (run r19).
 
 3 Boundary timing
 =================
@@ -232,38 +226,40 @@ exactly those two rows (177.6 ps against 150 ps at ``cfg_vld`` and
 passed.
 
 The following table gives the figures in ps, each the worst over the four
-slices, from the flat timing run on the sign-off results of run r28. The
-slice column gives the longest time that the slice itself takes on the
-interface, behind or ahead of its pin, which together with the cluster's
-figure must fit in 882 ps (the period less uncertainty). The two worst
-figures of an interface need not come from the same port.
+slices, from the flat timing run of the release run r37. The slice column
+gives the longest time that the slice itself takes on the interface,
+behind or ahead of its pin. The two worst figures of an interface need not
+come from the same port.
 
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 Slice ports                                              Dir  Budget  Minimum  Setup at SS      Slice  Hold SS  Hold FF  Result
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
-``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        440.9 (slice 0)  345.7  17.2     10.9     met
-``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        451.7 (slice 1)  215.1  21.9     3.9      met
-``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        396.2 (slice 3)  386.3  17.1     12.5     met
-``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        405.9 (slice 1)  167.0  21.5     3.8      met
-``spn_req_flit``, all but bit 78                         out  550     -70      507.9 (slice 2)  324.3  -66.8    -43.6    met
-``spn_req_vld``                                          out  745     -25      735.5 (slice 2)  162.8  135.3    53.4     met
-``spn_req_flit[78]``                                     out  750     -25      754.6 (slice 2)  138.6  9.2      -0.3     setup missed
-``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        301.9 (slice 3)  245.0  130.3    98.4     met
-``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        166.9 (slice 2)  372.2  48.3     25.5     met
-``spn_rsp_crd``                                          out  450     -25      306.6 (slice 3)  171.8  35.6     10.4     met
-``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        186.7 (slice 3)  213.3  29.1     24.9     met
-``sns_start``, ``sns_trim``                              in   400     0        236.9 (slice 3)  97.4   36.0     22.8     met
-``sns_code``, ``sns_valid``                              out  450     -10      383.5 (slice 3)  158.6  18.3     0.6      met
-``rst_n``, ``scan_in``                                   in   400     0        189.1 (slice 3)  210.2  57.3     39.7     met
-``scan_out``                                             out  740     0        748.8 (slice 3)  153.4  78.5     42.8     setup missed
+``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        444.6 (slice 2)  354.5  10.9     10.6     met
+``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        457.4 (slice 1)  191.6  18.3     13.8     met
+``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        399.2 (slice 2)  355.2  12.8     10.7     met
+``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        411.7 (slice 1)  149.8  18.0     13.7     met
+``spn_req_flit``, all but bit 78                         out  550     -70      510.5 (slice 2)  326.0  -63.0    -28.9    met
+``spn_req_vld``                                          out  745     -25      773.6 (slice 1)  156.6  147.1    60.5     setup missed
+``spn_req_flit[78]``                                     out  765     -25      734.4 (slice 2)  131.6  10.6     8.0      met
+``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        342.9 (slice 2)  332.2  105.7    77.3     met
+``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        168.6 (slice 2)  369.0  41.9     20.4     met
+``spn_rsp_crd``                                          out  450     -25      305.0 (slice 3)  161.9  37.7     18.3     met
+``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        203.3 (slice 3)  238.4  43.8     34.5     met
+``sns_start``, ``sns_trim``                              in   300     0        246.1 (slice 2)  382.5  41.1     24.7     met
+``sns_code``, ``sns_valid``                              out  450     -10      316.3 (slice 3)  134.5  17.5     -2.9     met
+``rst_n``, ``scan_in``                                   in   400     0        203.1 (slice 2)  227.6  45.2     23.0     met
+``scan_out``                                             out  755     0        747.0 (slice 3)  152.2  66.6     38.8     met
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 
-The whole paths meet setup, so the two misses are misses of the split.
-The cluster's part of the route bit and of ``scan_out`` grew by 12.4 ps
-and 13.9 ps between the builds of r27 and r28, more than the margins that
-the budgets of section 11.2 of the specification left. ``scan_in`` is not
-judged for setup, because the cluster cuts setup into it in ``func``
-(specification section 8.4).
+The spine valid misses its budget at slice 1 by 28.6 ps. Its worst path
+ends at an XC station queue's clock gate, whose clock arrives about 180
+ps before the registers' mean, and the whole path misses flat setup by
+6.0 ps (section 5). In r34, a build of the same flow whose ECO stage ran
+by hand, the same budget read 750.7 ps and the path met flat setup by
+17.2 ps; the release build's clock stage placed that gate's clock 31 ps
+earlier (run record r37, section 3). ``scan_in`` is not judged for setup,
+because the cluster cuts setup into it in ``func`` (specification
+section 8.4).
 
 The cluster's own budgets are counted, in the flat run as in the
 cluster's sign-off, from the register that the cluster's sign-off takes as
@@ -298,7 +294,8 @@ slice's, and the lower slices' branches are delayed until their registers
 meet the cluster registers' mean (run r13). The clock stage judges this on
 placement estimates, so the global route stage delays each slice's
 ``clk`` and ``clk_sns`` pins again on global routes until its registers
-meet the top's mean (run r22).
+meet the top's mean (run r22), and sizes the last delay buffer at each
+``clk`` pin to bring the pin within 0.7 ps of its target there (run r34).
 
 The cluster brings ``clk_sns`` to the slices' pins after ``clk``, less a
 60 ps bias towards early that keeps the readout's paths into ``sns_start``
@@ -313,27 +310,29 @@ output path alone takes about 330 ps at SS.
 The flat timing run measures ``clk`` at every register of both levels with
 extracted parasitics, in ``func`` at SS and FF. The following table gives
 the late arrivals of the rising edge in ps, with the 5% derate, from the
-flat timing run on run r28. The SRAMs are left out, as the port
-budgets' mean clock arrival leaves macros out.
+flat timing run of the release run r37. The SRAMs are left out, as the
+port budgets' mean clock arrival leaves macros out.
 
 =========================  ======  ========  =======  =======  ========  =======  =======
 Registers                  Count   First SS  Last SS  Mean SS  First FF  Last FF  Mean FF
 =========================  ======  ========  =======  =======  ========  =======  =======
-top level                  6,340   144.2     574.3     507.2   93.0      376.8    316.7
-``u_slice0``               8,151   458.1     540.7     502.0   277.2     331.8    303.6
-``u_slice1``               8,151   468.8     551.4     512.8   283.2     337.8    309.6
-``u_slice2``               8,151   459.7     542.3     503.6   289.9     344.5    316.3
-``u_slice3``               8,151   457.6     540.1     501.5   288.1     342.7    314.6
-both levels                38,944  144.2     574.3     505.3   93.0      376.8    312.0
-both, without the divider  38,942  449.6     574.3             276.5     376.8
+top level                  6,340   172.2     593.7    525.7    109.5     384.0    324.0
+``u_slice0``               8,151   478.7     577.1    536.2    289.0     349.4    324.0
+``u_slice1``               8,151   479.8     578.2    537.3    289.0     349.4    324.0
+``u_slice2``               8,151   459.9     558.2    517.3    289.7     350.1    324.7
+``u_slice3``               8,151   463.5     561.8    520.9    291.9     352.2    326.8
+both levels                38,944  172.2     593.7    527.6    109.5     384.0    324.7
+both, without the divider  38,942  459.9     593.7             289.0     384.0
 =========================  ======  ========  =======  =======  ========  =======  =======
 
 The divider's flop is the first register, because it is clocked from the
 port through a delay chain of its own (section 4.1). Without it, ``clk``
-spreads over 124.6 ps at SS and 100.3 ps at FF. Inside each slice the
-spread is 82.6 ps at SS and 54.6 ps at FF, and the slices' means lie
-within 6 ps of the top's own at SS, where run r20 had them 40 to 50 ps
-before it.
+spreads over 133.8 ps at SS and 95.0 ps at FF. Inside each slice the
+spread is 98.3 ps at SS and 60.4 ps at FF. The slices' means lie from
+8.4 ps before to 11.6 ps after the top's own at SS and within 2.8 ps of it
+at FF. Slices 0 and 1 stand 10.5 and 11.6 ps after it at SS, as in r34,
+where the routed clock of those slices came 10 to 12 ps later than on the
+global routes on which their pins are sized to their target.
 
 4.3 Sensor clock phase
 ----------------------
@@ -341,37 +340,36 @@ before it.
 ``clk_sns`` rises with every eighth rising edge of ``clk``. The following
 table gives both clocks' late arrivals in ps at each slice's pins, taken
 at the first cell behind each pin, and the phase of ``clk_sns`` after
-``clk``, from the flat timing run on run r28.
+``clk``, from the flat timing run of the release run r37.
 
 ============  ==========  ==============  ========  ==========  ==============  ========
 Slice         ``clk`` SS  ``clk_sns`` SS  Phase SS  ``clk`` FF  ``clk_sns`` FF  Phase FF
 ============  ==========  ==============  ========  ==========  ==============  ========
-``u_slice0``  231.7       415.0           183.4     142.5       246.8           104.3
-``u_slice1``  242.3       414.5           172.2     148.5       246.3           97.9
-``u_slice2``  233.3       409.4           176.1     155.2       242.8           87.6
-``u_slice3``  231.2       409.3           178.1     153.5       242.7           89.2
+``u_slice0``  232.1       422.9           190.7     142.8       253.4           110.6
+``u_slice1``  234.3       423.0           188.7     143.1       253.4           110.3
+``u_slice2``  216.7       421.8           205.0     144.8       252.9           108.1
+``u_slice3``  220.3       421.6           201.2     146.9       252.8           105.9
 ============  ==========  ==============  ========  ==========  ==============  ========
 
-``clk_sns`` reaches the four slices within 5.7 ps of each other at SS. The
+``clk_sns`` reaches the four slices within 1.4 ps of each other at SS. The
 global route stage moves each slice's ``clk_sns`` pin with its ``clk`` pin
-in steps of one buffer, so the phase differs by up to 11.2 ps between the
+in steps of one buffer, so the phase differs by up to 16.3 ps between the
 slices at SS.
 
 The slice alone times both pins at the same instant, so a scan chain link
 from a ``clk`` flop into a ``clk_sns`` flop loses the phase in flat timing.
 The only such link runs from ``u_request.rule_limit[424]`` into
-``sensor_trim[1]``. It met hold at FF in ``shift`` by 7.4 ps on r27, and on
-r28 it is not among the five worst hold endpoints. The slice itself
-carries no margin for the phase. Links the other way gain the phase.
+``sensor_trim[1]``. On r37 every path meets hold in ``shift`` at FF by
+8.7 ps or more, this link among them. The slice itself carries no margin
+for the phase. Links the other way gain the phase.
 
 In ``shift`` the test mux brings ``clk`` to the ``clk_sns`` pins without
 the phase of ``func``, and the readout's registers drive ``sns_start`` and
 ``sns_trim`` from the core clock's tree. The slice's shift constraints
 count these inputs from its core clock's mean, which comes after its short
 ``clk_sns`` tree has clocked the retiming flops, so the slice holds
-nothing for this case. On r28 the paths into slice 1's ``sns_start`` and
-slice 0's ``sns_trim[7]`` miss hold at FF by 2.6 ps and 0.3 ps in the
-cluster's sign-off and by 5.4 ps and 4.2 ps flat.
+nothing for this case. The cluster repairs the readout's ``shift`` hold
+into these pins on global routes, at FF alone (run r34).
 
 5 Flat timing reports
 =====================
@@ -390,29 +388,34 @@ same folder holds each session's full report, the clock figures of
 section 4 (``clocks_SS.rpt`` and ``clocks_FF.rpt``) and the budget table of
 section 3.2 (``budgets.rpt``).
 
-The following table gives the worst slack in ps of the flat timing run on
-the sign-off results of run r28, whose excerpts are kept in
-``runs/r28_flat_timing/``. The sensor rows are the readout's registers to
-the slice ports, the retiming flops to the sensor's pins (60 ps setup and
-30 ps hold) and the sensor's code to its capture registers.
+The following table gives the worst slack in ps of the flat timing run of
+the release run r37, whose excerpts are kept in ``runs/r37_flat_timing/``.
+The sensor rows are the readout's registers to the slice ports, the
+retiming flops to the sensor's pins (60 ps setup and 30 ps hold) and the
+sensor's code to its capture registers. The spine rows are the upper
+slices' request route to the bottom stations, and the credit rows the
+stations' credits back to them.
 
-==============  =============  ============  =============  ============  ==============  =============  ==============  =============
-Paths           func SS setup  func SS hold  func FF setup  func FF hold  shift SS setup  shift SS hold  shift FF setup  shift FF hold
-==============  =============  ============  =============  ============  ==============  =============  ==============  =============
-all             14.9           8.8           138.1          1.3           854.0           29.2           880.7           -5.4
-sensor ports    491.7          8.8           605.5          4.9           4580.0          29.2           4714.5          -5.4
-sensor pins     6881.8         78.5          7031.8         24.3          4609.8          78.5           4759.8          24.3
-sensor code     326.8          119.0         538.6          51.9          4417.8          119.0          4629.6          51.9
-spine, slice 2  16.5           219.8         309.6          124.4         4107.5          219.8          4400.6          124.4
-spine, slice 3  36.8           202.5         342.2          138.8         4127.8          202.5          4433.2          138.8
-==============  =============  ============  =============  ============  ==============  =============  ==============  =============
+===============  =============  ============  =============  ============  ==============  =============  ==============  =============
+Paths            func SS setup  func SS hold  func FF setup  func FF hold  shift SS setup  shift SS hold  shift FF setup  shift FF hold
+===============  =============  ============  =============  ============  ==============  =============  ==============  =============
+all              -6.0           22.1          123.7          8.7           854.2           22.1           880.8           8.7
+sensor ports     203.6          212.9         470.1          114.6         4319.3          209.1          4593.8          91.7
+sensor pins      6873.7         78.9          7027.9         24.4          4601.7          78.9           4755.9          24.4
+sensor code      400.2          116.6         596.8          45.8          4491.1          116.6          4687.8          45.8
+spine, slice 2   34.2           181.1         346.2          124.1         4125.2          181.1          4437.2          124.1
+credit, slice 2  154.8          355.0         403.1          180.1         4245.8          355.0          4494.1          180.1
+spine, slice 3   52.7           185.4         348.7          118.3         4143.7          185.4          4439.7          118.3
+credit, slice 3  182.3          293.5         460.9          162.5         4273.3          293.5          4551.9          162.5
+===============  =============  ============  =============  ============  ==============  =============  ==============  =============
 
-Setup and hold are met in ``func`` at both corners and setup in ``shift``.
-Hold in ``shift`` at FF misses by 5.4 ps on the readout's paths into the
-slices' ``sns_start`` and ``sns_trim`` pins (section 4.3). The run counts
-4 failures: that miss, which fails both the overall and the sensor ports
-rows, and two budget misses of section 3.2. They stand in
-``signoff/pending``.
+Hold is met in both modes at both corners and setup in ``shift`` and in
+``func`` at FF. Setup in ``func`` at SS misses by 6.0 ps on one path, from
+slice 1's ``spn_req_vld`` register to the XC station's clock gate of
+section 3.2, which the cluster's own sign-off reads at +1.8 ps from the
+slice's timing view: flat timing derates the slice's own clock and data
+paths as well. The run counts 2 failures: that path and the budget miss of
+section 3.2. Both stand in ``signoff/pending``.
 
 6 Power
 =======

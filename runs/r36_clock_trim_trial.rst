@@ -25,14 +25,14 @@ differs from that estimate. The final stage's extraction of r34, timed on
 the flow SDC without derate, gave these pins against a target of
 209.2 ps:
 
-==========  ==========  ============  =====================================
-Slice       ``clk`` r34 ``clk`` r36   Edit in r36
-==========  ==========  ============  =====================================
-u_slice0    219.3       208.1         last delay buffer BUFx4 to BUFx6f
-u_slice1    221.4       206.8         one delay buffer removed, last BUFx2
-u_slice2    205.5       208.5         last delay buffer BUFx6f to BUFx4f
-u_slice3    209.3       209.3         none (within 3 ps)
-==========  ==========  ============  =====================================
+==========  ============  ============  =====================================
+Slice       ``clk`` r34   ``clk`` r36   Edit in r36
+==========  ============  ============  =====================================
+u_slice0    219.3         208.1         last delay buffer BUFx4 to BUFx6f
+u_slice1    221.4         206.8         one delay buffer removed, last BUFx2
+u_slice2    205.5         208.5         last delay buffer BUFx6f to BUFx4f
+u_slice3    209.3         209.3         none (within 3 ps)
+==========  ============  ============  =====================================
 
 r34's ECO database gave the four pins within 0.7 ps of these r34 figures,
 so the trim was made on the final stage's extraction (the SPEF read again
@@ -48,20 +48,20 @@ route on 14 threads beside a cluster route of the clean checkout).
 The trimmed database gave SIGNOFF PASS (30 checks). Flat timing, from
 that sign-off run's netlists and extraction with the r32 slice:
 
-==================================  ==============  ==============
-Figure                              r34 ECO         r36
-==================================  ==============  ==============
-Sign-off setup at SS                +25.0 ps        +11.6 ps
-Sign-off hold at FF, func and shift +7.7 ps         +10.6 ps
-Sign-off port skew at FF            44.9 ps         37.5 ps
-Slice means less the top's (SS)     +9.9, +11.3,    -4.8, +1.3,
-                                    -6.5, -2.7 ps   -2.5, -3.9 ps
-Flat setup at SS, func              +17.2 ps        +6.2 ps
-Flat hold at FF, func and shift     +6.8 ps         +7.4 ps
-``spn_req_vld`` (budget 745 ps)     750.7 ps        751.8 ps
-``spn_req_flit`` hold (minimum -70) -62.8 ps        -72.5 ps
-``scan_out`` (budget 755 ps)        737.4 ps        754.7 ps
-==================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                r34 ECO         r36
+====================================  ==============  ==============
+Sign-off setup at SS                  +25.0 ps        +11.6 ps
+Sign-off hold at FF, func and shift   +7.7 ps         +10.6 ps
+Sign-off port skew at FF              44.9 ps         37.5 ps
+Slice means less the top's (SS)       +9.9, +11.3,    -4.8, +1.3,
+                                      -6.5, -2.7 ps   -2.5, -3.9 ps
+Flat setup at SS, func                +17.2 ps        +6.2 ps
+Flat hold at FF, func and shift       +6.8 ps         +7.4 ps
+``spn_req_vld`` (budget 745 ps)       750.7 ps        751.8 ps
+``spn_req_flit`` hold (minimum -70)   -62.8 ps        -72.5 ps
+``scan_out`` (budget 755 ps)          737.4 ps        754.7 ps
+====================================  ==============  ==============
 
 Flat timing failed two budgets: the valid's, and the spine request's
 hold minimum at slice 1, which the earlier clock broke. The slice means

@@ -72,6 +72,9 @@ r34    sad_cluster  ECO, sign-off   +25.0     0         +23.0 / +7.7    0       
 r34    both         flat timing     +17.2     --        +23.0 / +6.8    --        --     --              r34_closure.rst
 r36    sad_cluster  ECO, sign-off   +11.6     0         +22.2 / +10.6   0         0      69.4%           r36_clock_trim_trial.rst
 r36    both         flat timing     +6.2      --        +22.2 / +7.4    --        --     --              r36_clock_trim_trial.rst
+r37    sad_slice    sign-off        +2.3      0         +30.2 / +8.2    0         0      58.9%           r37_release_run.rst
+r37    sad_cluster  ECO, sign-off   +1.8      0         +22.1 / +9.8    0         0      69.4%           r37_release_run.rst
+r37    both         flat timing     -6.0      --        +22.1 / +8.7    --        --     --              r37_release_run.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

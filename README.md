@@ -15,22 +15,26 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of run r34 after its ECO stage
-(196.416 x 336.192 um): the
+The picture is the routed cluster of the release run r37 after its ECO
+stage (196.416 x 336.192 um): the
 four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
 slice is in `runs/img/sad_slice_routed.png` (run r32).
 
-**Status: both levels pass sign-off; one slice budget misses in flat
-timing, so the design is not signed off; not yet released.** The slice
-of run r32 (commit `813d3c0`) gave SIGNOFF PASS (28 checks). The cluster
-of run r34, rebuilt from its global route stage on that slice, hands on
-its ECO database: one whole sign-off run of it gave SIGNOFF PASS (30
-checks, the `levels` check among them). DRC passed at the default windows
-and at seeds 2 and 3 at both levels (slice r32, cluster r34). Flat timing of both levels meets setup and hold in `func`
-and `shift` at SS and FF, and every slice budget holds but the spine
-valid's, 5.7 ps over (the one row in `signoff/pending`). Every other check
-of the project's own passed. Release 1.0 is not made.
+**Status: both levels pass sign-off; flat timing misses one path and
+one slice budget, so the design is not signed off; release 1.0 is not
+made.** The release run r37 built both levels from a clean checkout of
+commit `84e75f0` with `make release`: the slice (bit for bit r32's) and
+the cluster gave SIGNOFF PASS in their whole runs and in their runs with
+the release bars, and every step passed but flat timing, which misses
+setup by 6.0 ps on slice 1's spine valid into an XC station clock gate
+and that valid's output budget by 28.6 ps (773.6 ps against 745 ps), the
+row in `signoff/pending`. Every other check of the project's own passed on
+r37. The cluster of run r34, whose ECO stage ran by hand with the flow's
+scripts, had met flat setup (+17.2 ps) and missed the budget by 5.7 ps;
+a clean checkout does not rebuild it bit for bit (see the open list).
+DRC passed at the default windows and at seeds 2 and 3 at both levels
+(slice r32, cluster r34), and at the default windows on r37.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -41,44 +45,43 @@ checks' reset condition (r14).
 
 The figures come from the runs named in the last column (records in
 `runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
-`813d3c0`, and for r34 (the cluster from its global route stage on, with
-its ECO stage) at commit `f5a6a79`. "Sign-off" marks a figure of the sign-off command's own run,
+`813d3c0`, and for the release run r37 (both levels from a clean
+checkout) at commit `84e75f0`. "Sign-off" marks a figure of the sign-off command's own run,
 with parasitics that it extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +2.3 ps (sign-off) | r32 |
 | Hold, slice | SS and FF | +30.2 ps at SS, +8.2 ps at FF (sign-off) | r32 |
-| Core clock, cluster | 909 ps at SS | setup slack +25.0 ps (sign-off) | r34 |
-| Hold, cluster | SS and FF | +23.0 ps at SS, +7.7 ps at FF in `func` and in `shift` (sign-off) | r34 |
-| Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,021.4 ps (cluster, r34) at SS; hold as in `func` (sign-off) | r32, r34 |
+| Core clock, cluster | 909 ps at SS | setup slack +1.8 ps (sign-off) | r37 |
+| Hold, cluster | SS and FF | +22.1 ps at SS, +9.8 ps at FF in `func` and in `shift` (sign-off) | r37 |
+| Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,012.0 ps (cluster, r37) at SS; hold as in `func` (sign-off) | r32, r37 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.9% routed | r32 |
-| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r34 |
+| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r37 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 1.3% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r34 |
+| SLVT share | at most 35% | 1.3% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r37 |
 | Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r32 |
-| Static IR drop, cluster | 2.0% per rail | 0.86% VDD, 0.87% VSS (sign-off, each slice one load) | r34 |
+| Static IR drop, cluster | 2.0% per rail | 0.86% VDD, 0.87% VSS (sign-off, each slice one load) | r37 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r32 |
-| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r34 |
-| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r34 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r34 |
+| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r37 |
+| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r37 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r37 |
 | Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r32 |
-| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r34 |
-| Power | | slice 26.44 mW (r32), cluster 112.5 mW (r34) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32, r34 |
-| Flat timing | no violation, both modes, SS and FF | met: `func` setup +17.2 ps at SS, hold +23.0 ps at SS and +6.8 ps at FF; `shift` hold +6.8 ps at FF; one slice budget missed: `spn_req_vld` 750.7 ps against 745 ps | r34 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, r32), cluster PASS (30 checks, r34 ECO database) | r32, r34 |
+| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r37 |
+| Power | | slice 26.44 mW (r32), cluster 112.5 mW (r37) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32, r37 |
+| Flat timing | no violation, both modes, SS and FF | missed: `func` setup -6.0 ps at SS (slice 1's spine valid); hold +22.1 ps at SS and +8.7 ps at FF in `func` and `shift`; one slice budget missed: `spn_req_vld` 773.6 ps against 745 ps (r34: setup +17.2 ps, the budget 750.7 ps) | r37 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks in the workspace, r32; the same with the release bars, r37), cluster PASS (30 checks in the workspace, r34; 29 with the release bars from the clean checkout, where the lock is not applicable, r37) | r32, r34, r37 |
 
-The project's own checks passed: on r32 the scan shift simulation
-through all four chains of the slice (2,040 flops each), the slice's
-floorplan check and its sensor drop; on the r34 cluster with the r32
-slice the scan shift simulation through all 18 chains of the cluster, the
-four-state reset simulation, the cluster's floorplan check, the Vt check,
-the cluster's share of the sensor drop and the instance check of every
-sensor and SRAM (whose two bad-input cases are both caught). Flat timing
-fails on one slice budget only (see the open list).
+The project's own checks passed on the release run r37: the scan shift
+simulation through all four chains of the slice (2,040 flops each) and
+through all 18 chains of the cluster, the four-state reset simulation,
+both levels' floorplan checks, the Vt check, the slice's sensor drop, the
+cluster's share of the sensor drop and the instance check of every sensor
+and SRAM. The instance check's two bad-input cases were caught on r34.
+Flat timing fails on one path and one slice budget (see the open list).
 
 ## Closed and open
 
@@ -121,34 +124,47 @@ ps). The one hold miss that this left at FF (-8.4 ps, the XC credit
 counter) was repaired in the cluster's ECO stage, whose database the
 cluster now hands on.
 
+Closed in r37 (`runs/r37_release_run.rst`): the cluster's ECO stage is
+built by make from a clean checkout (2 hold buffers, every net routed
+again with 0 violations), `make release` runs through every step, and
+the integration notes carry the release run's figures.
+
 Open, each with its cause in the run named and a row in `signoff/pending`
 where a check misses:
 
-* flat timing: the spine valid's output budget does not hold on the
-  routed cluster at SS, while every flat path meets: `spn_req_vld` 750.7
-  ps against 745 ps at slice 1 (r32: 765.1 ps), whose registers are
-  clocked 11.3 ps after the top's mean. The clock pins are sized to within
-  0.7 ps on global routes, and the lower slices still come 10 to 12 ps
-  later once routed, the upper ones 3 to 7 ps earlier (r32 and r34). Four
-  attempts are on record (r28, r33, r34, r36). In trial r36 the ECO stage
-  trimmed the clock pins again on the extraction, which brought slice 1
-  to within 1.3 ps of the mean, but its reroute laid the valid's spine
-  wire 9 ps slower, so the figure came to 751.8 ps, and the earlier launch
-  broke the spine request's hold minimum (-72.5 ps against -70 ps); the
-  edit was not kept (`runs/r36_clock_trim_trial.rst`). The valid stays
-  listed with r34's figure, and the design is not signed off;
+* flat timing on the release run r37 misses setup by 6.0 ps at SS on
+  slice 1's `spn_req_vld` into the XC station's queue clock gate
+  (`g_slice[1]`, entry 3), and that valid's output budget by 28.6 ps
+  (773.6 ps against 745 ps). The cluster's sign-off reads the same path at
+  +1.8 ps. The gate's clock arrives 180 ps before the registers' mean, and
+  in r37 31 ps earlier than in r34, where the path had +25.0 ps at
+  sign-off, flat setup was met (+17.2 ps) and the budget missed by 5.7 ps
+  (slice 1 clocked 11.3 ps after the top's mean). Four attempts are on
+  record (r28, r33, r34, r36). In trial r36 the ECO stage trimmed the
+  clock pins again on the extraction, which brought slice 1 to within
+  1.3 ps of the mean, but its reroute laid the valid's spine wire 9 ps
+  slower, so the figure came to 751.8 ps, and the earlier launch broke the
+  spine request's hold minimum; the edit was not kept
+  (`runs/r36_clock_trim_trial.rst`). The cluster's flow sees only the
+  cluster's own cycle on this path, in which the budget needs about 31 ps
+  of slack beyond the cluster's (r34: +25.0 ps at sign-off gave 750.7
+  ps), so no repair works on it; the next step is to hold the slices'
+  output budgets as constraints in the cluster's flow. The design is not
+  signed off;
 * the cluster does not rebuild bit for bit: a clean checkout agrees up to
   global placement, and the repair stage's `optimize_mirroring` gave a
   wire length 0.4 um apart on identical inputs at a fixed thread count
-  (r36 record, section 4), so a rebuild has figures of its own;
+  (r36 record, section 4). The release run's cluster thus differs from
+  r34's, most on the path above;
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
-  untouched flops (r16, r25, r32); its route took 38 minutes at the
-  cluster (r34). The cluster's ECO of r34 ran by hand with the flow's
-  scripts on the r34 database and has not been rebuilt by make;
-* hand-off release 1.0 is not made: `make release` (added in r34) and
-  `make handoff` have not been run from a clean checkout. A clean
-  checkout rebuilt the r32 slice bit for bit (same netlist and DEF);
+  untouched flops (r16, r25, r32); its route took 34 minutes at the
+  cluster in r37, where make ran the stage from a clean checkout;
+* hand-off release 1.0 is not made: `make release` from a clean checkout
+  (r37) ended with `release: FAILED` on flat timing alone, and `make
+  handoff RUN=r37` built the hand-off folder from it
+  (`runs/r37_release_run.rst`). The release run's lock check was not
+  applicable, as the clean checkout lay outside the project's workspace;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
@@ -175,7 +191,7 @@ the ASAP7 kit with its fakeregfile macros in place (`$FLOW_HOME`,
 | `make slice` | the slice from synthesis to GDS, its pictures and its views |
 | `make cluster` | the cluster from synthesis to GDS with the slice's GDS merged, its pictures and its views |
 | `make sad_slice-place` | one stage (also `-synth`, `-floorplan`, `-scan`, `-pdn`, `-repair`, `-clock`, `-groute`, `-route`, `-final`, and the same for `sad_cluster`) |
-| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); the cluster hands on its ECO database (r34) |
+| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); the cluster hands on its ECO database (r34; by make from a clean checkout in r37) |
 | `make sad_slice-clock`, `make sad_slice-route` | the stage and its report of the scan shift mode (`6_clock_shift.rpt`, `8_route_shift.rpt`), timed with the sign-off SDC of `shift` (the same for `sad_cluster`) |
 | `make bumps`, `make check-bumps` | write the cluster's bump map into its sign-off configuration, or check that the committed map is this grid's |
 | `make model` | the Murphi models of the tracker |
