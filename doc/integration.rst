@@ -178,7 +178,7 @@ with its own box. It failed on r28 on two M4 segments of the slice's
 along its pin edge, which the LEF closes since r29 (section 2.1). It
 fails, as it must, on a slice cell moved into the keep-out and on a slice
 wire drawn on M3 over the sensor (``make check-instances-cases``, caught
-on r27 and on r34). Each sensor's M5 stripes meet one M6 strap of their
+on r27, r34 and r37). Each sensor's M5 stripes meet one M6 strap of their
 net, so each rail has a single via stack. The SRAMs' pins are all reached
 (155 and 152), their obstructions are kept and each of their M4 rails has
 at least 8 (target) and 6 (parking) supply vias. The analysis counts each
@@ -495,3 +495,7 @@ Flat timing passes only when every slack and budget is met, so until the
 cluster is signed off the hand-off keeps its reports with the misses that
 stand in ``signoff/pending``. Any other failure of the flat timing, such
 as a session that did not finish, stops the hand-off.
+
+The release run r37 built this folder from a clean checkout (29 files and
+the manifest, commit ``df88f6f``, run r37). Its flat timing reports carry
+the two misses of section 5.

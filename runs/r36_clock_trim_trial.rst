@@ -99,11 +99,15 @@ global placement and part at the repair stage, where
 ``optimize_mirroring`` gave a half-perimeter wire length of 268,749.8 um
 against 268,750.2 um on identical inputs at 8 threads, and the clock stage
 then placed one gated branch's sinks differently (24,693 cells against
-24,694). The mirroring step does not repeat at a fixed thread count on
-this tool version (OpenROAD pull request 10573, "dpl: make
-optimize_mirroring deterministic", changes this upstream). A rebuild of
-the cluster from a clean checkout thus gives its own figures, close to but
-not equal to r34's.
+24,694). Four more runs of the repair stage from the same global
+placement, two at 8 threads and two at 1 thread, each gave the clean
+checkout's result (268,749.8 um, the same database to the byte), so the
+thread count is not the cause; only r34's run of the stage, in the
+workspace on the day before, gave 268,750.2 um. The mirroring step thus
+does not always repeat on this tool version (OpenROAD pull request 10573,
+"dpl: make optimize_mirroring deterministic", changes it upstream), and a
+rebuild of the cluster can give figures of its own, close to but not equal
+to r34's.
 
 The budget table and the SS clock figures of r36's flat timing run, as
 ``scripts/flat_timing_run.tcl`` wrote them, are in ``r36_flat_timing/``.

@@ -85,6 +85,10 @@ Cell area                           4,291.7 um2     4,284.7 um2
 DRC markers                         0               0
 ==================================  ==============  ==============
 
+The cluster's DRC passed alone at seeds 2 and 3 as well (``--only drc
+--seed 2`` and ``--seed 3``, 3 of 3 items each, each into a folder of its
+own).
+
 The worst setup path is r34's: slice 1's ``spn_req_vld`` to an XC
 station queue's clock gate, here ``g_slice[1]`` entry 3, at +1.8 ps. Its
 gate's clock pin is reached at 310.8 ps at SS, 31 ps earlier than the
@@ -109,7 +113,10 @@ u_slice2    R0           0, 0          21/21  1     0.137+0.482=0.619  0.150+0.2
 u_slice3    MY           0, 0          21/21  1     0.137+0.477=0.614  0.150+0.252=0.402
 ==========  ===========  ============  =====  ====  =================  =================
 
-The orientation is the slice's. Every SRAM's pins are reached (155 and 152), their obstructions are
+The orientation is the slice's. ``make check-instances-cases`` on r37
+caught both bad inputs: a slice cell moved into the keep-out (``_22785_``
+at each instance) and a slice wire of ``sensor_start`` drawn on M3 over
+the sensor. Every SRAM's pins are reached (155 and 152), their obstructions are
 kept, and each has at least 8 (target) and 6 (parking) supply vias on a
 rail.
 
@@ -147,3 +154,25 @@ make ran both levels' sign-off again; the cluster's then failed its
 stopped, leaving no folder. The release's file is committed with this
 record (its cluster rows are r37's, its slice rows equal r32's), and the
 hand-off runs again on that commit.
+
+7 Result of the hand-off
+========================
+
+On that commit (``df88f6f``, which changes records, notes, the pending
+row and ``runs/signoff.csv`` only, none of them a build input), the
+cluster's sign-off run was started again by ``make handoff RUN=r37`` and
+gave SIGNOFF PASS (29 checks, its ``record`` check now against r37's
+figures). Flat timing ran again on the same runs and wrote the same
+reports, byte for byte, with the same two failures, which the hand-off
+keeps as misses standing in ``signoff/pending`` (integration notes,
+section 8). ``scripts/handoff.sh`` then wrote ``build/handoff`` with 29
+files and its manifest, which names commit
+``df88f6f70f6bd527f33c35c5eae7c2643e9ad0ec`` without ``-dirty`` and run
+r37: the cluster GDS with the slices merged (139.2 MB), both netlists,
+both SPEF files, the cluster's LEF and its Liberty at SS, TT and FF, the
+SDC files of both modes with those they source, the slice budgets, the
+sensor's views and model, and the seven flat timing reports. None of
+these files is committed.
+
+``make check-instances-cases`` ran in the same clone after the release
+and caught both bad inputs (section 4).

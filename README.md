@@ -34,7 +34,7 @@ r37. The cluster of run r34, whose ECO stage ran by hand with the flow's
 scripts, had met flat setup (+17.2 ps) and missed the budget by 5.7 ps;
 a clean checkout does not rebuild it bit for bit (see the open list).
 DRC passed at the default windows and at seeds 2 and 3 at both levels
-(slice r32, cluster r34), and at the default windows on r37.
+(slice r32, cluster r34 and r37).
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -80,7 +80,7 @@ simulation through all four chains of the slice (2,040 flops each) and
 through all 18 chains of the cluster, the four-state reset simulation,
 both levels' floorplan checks, the Vt check, the slice's sensor drop, the
 cluster's share of the sensor drop and the instance check of every sensor
-and SRAM. The instance check's two bad-input cases were caught on r34.
+and SRAM, whose two bad-input cases were both caught on r37.
 Flat timing fails on one path and one slice budget (see the open list).
 
 ## Closed and open
@@ -151,11 +151,13 @@ where a check misses:
   ps), so no repair works on it; the next step is to hold the slices'
   output budgets as constraints in the cluster's flow. The design is not
   signed off;
-* the cluster does not rebuild bit for bit: a clean checkout agrees up to
-  global placement, and the repair stage's `optimize_mirroring` gave a
-  wire length 0.4 um apart on identical inputs at a fixed thread count
-  (r36 record, section 4). The release run's cluster thus differs from
-  r34's, most on the path above;
+* the cluster did not rebuild bit for bit: a clean checkout agrees with
+  r34 up to global placement, and the repair stage's `optimize_mirroring`
+  gave a wire length 0.4 um apart on identical inputs. Four more runs of
+  that stage, at 8 and at 1 thread, each repeated the clean checkout's
+  database to the byte, so the step does not always repeat, and not for
+  the thread count (r36 record, section 4). The release run's cluster thus
+  differs from r34's, most on the path above;
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
   untouched flops (r16, r25, r32); its route took 34 minutes at the
