@@ -145,12 +145,11 @@ where a check misses:
   1.3 ps of the mean, but its reroute laid the valid's spine wire 9 ps
   slower, so the figure came to 751.8 ps, and the earlier launch broke the
   spine request's hold minimum; the edit was not kept
-  (`runs/r36_clock_trim_trial.rst`). The cluster's flow sees only the
-  cluster's own cycle on this path, in which the budget needs about 31 ps
-  of slack beyond the cluster's (r34: +25.0 ps at sign-off gave 750.7
-  ps), so no repair works on it; the next step is to hold the slices'
-  output budgets as constraints in the cluster's flow. The design is not
-  signed off;
+  (`runs/r36_clock_trim_trial.rst`). The cluster's flow times this path
+  only against its own cycle, and the budget holds only with about 31 ps
+  of sign-off slack on it (r34: +25.0 ps gave 750.7 ps), so no repair
+  works on it; the next step is to hold the slices' output budgets as
+  constraints in the cluster's flow. The design is not signed off;
 * the cluster did not rebuild bit for bit: a clean checkout agrees with
   r34 up to global placement, and the repair stage's `optimize_mirroring`
   gave a wire length 0.4 um apart on identical inputs. Four more runs of
@@ -160,8 +159,8 @@ where a check misses:
   differs from r34's, most on the path above;
 * the ECO stage reroutes every signal net from global routes, since the
   router's incremental pass on a routed database stopped with DRT-1231 on
-  untouched flops (r16, r25, r32); its route took 34 minutes at the
-  cluster in r37, where make ran the stage from a clean checkout;
+  untouched flops (r16, r25, r32); the whole stage took 34 minutes at the
+  cluster in r37, where make ran it from a clean checkout;
 * hand-off release 1.0 is not made: `make release` from a clean checkout
   (r37) ended with `release: FAILED` on flat timing alone, and `make
   handoff RUN=r37` built the hand-off folder from it
