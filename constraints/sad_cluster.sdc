@@ -28,3 +28,16 @@ set_multicycle_path 4 -hold  -end -from [get_ports {test_mode scan_en}]
 # sign-off and the flat timing run, which time one corner a session.
 set_false_path -hold -to [get_pins {u_slice*/sns_start u_slice*/sns_trim[*]}]
 
+
+# The slices' budgets for the spine valid and route bit (745 and 765 ps from
+# a slice's mean clock arrival) leave the top's part of those paths about
+# 30 ps short of its own cycle, because each slice's part is shorter than
+# the 137 ps it is allowed. The paths end at the stations' queue clock
+# gates, which are clocked about 200 ps before the registers' mean, and the
+# cluster's sign-off passed them by 1.8 ps while slice 1's valid took
+# 773.6 ps of its budget (run r37). The flow therefore repairs those gates
+# to 30 ps more setup uncertainty than the clock's. The views are written
+# without it, since it is no part of the cluster's interface.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+    set_clock_uncertainty -setup 57 [get_pins {u_xc_station/*u_gate.u_icg/CLK u_rs_station/*u_gate.u_icg/CLK}]
+}

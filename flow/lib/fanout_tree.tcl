@@ -169,3 +169,61 @@ proc build_fanout_tree {port_name leaf_fanout branch_fanout leaf_cell branch_cel
     incr depth
     puts "Tree $port_name: $load_count loads, [llength $blocks] block pins, $buffers buffers, $depth levels"
 }
+
+# --------------------------------------------------------------------------
+# Station loads of a block pin
+# --------------------------------------------------------------------------
+
+# The loads of a block's output pin are grouped by the unit they sit in
+# (the first part of a hierarchical instance name, or the top). Each unit's own loads get one
+# buffer, and the loads of its grant copies (g_copy) leaf buffers cut by
+# bisection. All buffers hang on the pin's net, which repair then buffers
+# as one wire.
+proc split_unit_loads {pin_name own_cell leaf_cell leaf_fanout} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set own_master  [$db findMaster $own_cell]
+    set leaf_master [$db findMaster $leaf_cell]
+    lassign [split $pin_name /] inst_name mterm_name
+    set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
+
+    set own    [dict create]
+    set copies [dict create]
+    foreach iterm [buffered_loads $net] {
+        set name [[$iterm getInst] getName]
+        set unit top
+        if {[string first / $name] > 0} {
+            set unit [lindex [split $name /] 0]
+        }
+        set item [concat [iterm_location $iterm] [list $iterm]]
+        if {[string match *g_copy* $name]} {
+            dict lappend copies $unit $item
+        } else {
+            dict lappend own $unit $item
+        }
+    }
+
+    set base [string map {/ _ \[ _ \] _} $pin_name]
+    set buffers 0
+    set loads 0
+    foreach unit [lsort -unique [concat [dict keys $own] [dict keys $copies]]] {
+        if {[dict exists $own $unit]} {
+            set group [dict get $own $unit]
+            set input [drive_group $group $own_master ${base}_${unit}_own]
+            [lindex $input 2] connect $net
+            incr buffers
+            incr loads [llength $group]
+        }
+        if {[dict exists $copies $unit]} {
+            set index 0
+            foreach group [bisect_groups [dict get $copies $unit] $leaf_fanout] {
+                set input [drive_group $group $leaf_master ${base}_${unit}_copy_$index]
+                [lindex $input 2] connect $net
+                incr index
+                incr buffers
+                incr loads [llength $group]
+            }
+        }
+    }
+    puts "Station loads of $pin_name: $loads loads, $buffers buffers"
+}

@@ -14,6 +14,13 @@ source flow/lib/fanout_tree.tcl
 foreach port $tree_ports {
     build_fanout_tree $port $tree_leaf_fanout $tree_branch_fanout $tree_leaf_cell $tree_branch_cell
 }
+
+# Block pins whose loads are split by unit
+if {[info exists split_pins]} {
+    foreach pin $split_pins {
+        split_unit_loads $pin $split_own_cell $tree_leaf_cell $tree_leaf_fanout
+    }
+}
 global_connect
 
 estimate_parasitics -placement

@@ -106,6 +106,18 @@ set tree_branch_fanout 6
 set tree_leaf_cell     BUFx4_ASAP7_75t_L
 set tree_branch_cell   BUFx12f_ASAP7_75t_L
 
+# Spine request controls, split by station before placement repair. The
+# valid and the route bit of each slice reach about 95 loads in the two
+# bottom stations: each station's grant and queue controls, and its eight
+# grant copies of the output select. Repair gave slice 1's valid one
+# buffer across both stations, 133 ps at SS with 37 loads, on its way to
+# the XC queues' clock gates (run r37).
+set split_pins {}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    lappend split_pins $slice/spn_req_vld $slice/spn_req_flit\[78\]
+}
+set split_own_cell BUFx6f_ASAP7_75t_L
+
 set place_density   0.60
 # Global route's estimate read the spine route about 40 ps better than
 # sign-off's extraction of the routed cluster (run r14), so repair works to
