@@ -894,6 +894,13 @@ leaves the slice 332 ps, so that its delay cells for the minimum fit. The
 valid and the route bit keep -25 ps, because the top's shortest paths of
 those bits pass the grant logic and took at least 17.2 ps at FF.
 
+These two budgets leave the top's part about 30 ps less than its own
+cycle does, because each slice's part is shorter than the budget allows.
+The cluster's flow therefore gives each slice's valid and route bit one
+buffer per station for the station's own loads, apart from the loads of
+the grant copies, and repairs the stations' queue clock gates, where the
+paths end, to 30 ps more setup uncertainty than the clock's (run r38).
+
 A chain's last flop reaches the cluster's ``scan_out`` pin through the
 spine's buffers only, and that pin has 500 ps in ``func``. The top's part
 reached 734.9 ps in run r27 and 748.8 ps in run r28, so the slice's scan

@@ -75,6 +75,8 @@ r36    both         flat timing     +6.2      --        +22.2 / +7.4    --      
 r37    sad_slice    sign-off        +2.3      0         +30.2 / +8.2    0         0      58.9%           r37_release_run.rst
 r37    sad_cluster  ECO, sign-off   +1.8      0         +22.1 / +9.8    0         0      69.4%           r37_release_run.rst
 r37    both         flat timing     -6.0      --        +22.1 / +8.7    --        --     --              r37_release_run.rst
+r38a   sad_cluster  global route    +31.5     0         +17.0 / +12.0   --        --     --              r38_spine_valid.rst
+r38b   sad_cluster  global route    +14.8     0         +18.4 / +13.0   0         --     69.3%           r38_spine_valid.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by
@@ -84,4 +86,6 @@ DRC figure counts the markers that it judges. An ECO row before routing
 reads the final stage's extraction, with estimates on the nets that the
 ECO changed, and one after routing reads the ECO database's own
 extraction. The cluster's utilization counts the four slices as macros.
-The final row reads the flow's own extraction.
+The final row reads the flow's own extraction. From r38b on, the cluster's
+flow WNS counts 30 ps of setup margin at the stations' queue clock gates,
+which sign-off does not.
