@@ -35,8 +35,11 @@ for {set cells 0} {1} {incr cells} {
     if {$slack >= $hop_target || $cells == 4 || ![string match */SI $endpoint]} {
         break
     }
+    # The net takes another name than the cell. With one name for both,
+    # insert_buffer gave the cell and its net the same numbered name, which
+    # the netlist cannot hold (run r39).
     insert_buffer -buffer_cell $hop_cell -load_pins [get_pins $endpoint] \
-        -buffer_name divider_hop -net_name divider_hop
+        -buffer_name divider_hop -net_name divider_hopped
     estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
