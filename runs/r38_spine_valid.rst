@@ -11,8 +11,8 @@ Run r38 took the cluster from r37's global placement (``5_1_global``,
 built from commit ``84e75f0``) through the repair, clock and global route
 stages twice, first with the spine controls' loads split by station
 (r38a) and then with the queue gate margin added as well (r38b). Both
-changes went into commit ``4ed113a``, which the release run r39 built
-from a clean checkout.
+changes went into commit ``4ed113a``, which the release runs r39 and r40
+built from a clean checkout.
 
 1 Cause
 =======
@@ -98,5 +98,5 @@ Overflow               0               not kept        0
 =====================  ==============  ==============  ==============
 
 r38a's reports and logs were written over by r38b's. Neither trial was
-routed in detail; the release run r39 is the first routed build with
-both changes.
+routed in detail; the release runs r39 and r40 are the first routed
+builds with both changes.

@@ -77,6 +77,7 @@ r37    sad_cluster  ECO, sign-off   +1.8      0         +22.1 / +9.8    0       
 r37    both         flat timing     -6.0      --        +22.1 / +8.7    --        --     --              r37_release_run.rst
 r38a   sad_cluster  global route    +31.5     0         +17.0 / +12.0   --        --     --              r38_spine_valid.rst
 r38b   sad_cluster  global route    +14.8     0         +18.4 / +13.0   0         --     69.3%           r38_spine_valid.rst
+r39    sad_cluster  ECO, sign-off   +27.5     0         +18.8 / +3.5    0         0      69.4%           r39_release_names.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

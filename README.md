@@ -36,6 +36,17 @@ a clean checkout does not rebuild it bit for bit (see the open list).
 DRC passed at the default windows and at seeds 2 and 3 at both levels
 (slice r32, cluster r34 and r37).
 
+Since r37 the cluster's flow holds the slices' spine request budgets: each
+slice's valid and route bit get a buffer per bottom station, and the
+stations' queue clock gates are repaired to 30 ps more setup uncertainty
+(`runs/r38_spine_valid.rst`). The first release run with these changes,
+r39 from a clean checkout of commit `4ed113a`, built both levels, and the
+slice passed sign-off again, but the cluster's netlist named one inserted
+cell and its net alike, so its sign-off and every check that reads the
+netlist failed (`runs/r39_release_names.rst`). Its timing checks read
+setup +27.5 ps at SS, no longer on a spine request. Commit `083b7ee`
+fixes the name.
+
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
 the bottom stations' grant copies (DR-8, r14 and r15) and the tracker
@@ -148,8 +159,11 @@ where a check misses:
   (`runs/r36_clock_trim_trial.rst`). The cluster's flow times this path
   only against its own cycle, and the budget holds only with about 31 ps
   of sign-off slack on it (r34: +25.0 ps gave 750.7 ps), so no repair
-  works on it; the next step is to hold the slices' output budgets as
-  constraints in the cluster's flow. The design is not signed off;
+  worked on it. The cluster's flow now repairs these paths to the budgets
+  (r38: the worst spine valid path 77.1 ps on global routes, against
+  10.8 ps for r37), but no release run has yet measured flat timing with
+  that change (r39 failed first on the netlist name). The design is not
+  signed off;
 * the cluster did not rebuild bit for bit: a clean checkout agrees with
   r34 up to global placement, and the repair stage's `optimize_mirroring`
   gave a wire length 0.4 um apart on identical inputs. Four more runs of
