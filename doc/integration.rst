@@ -14,10 +14,9 @@ The cluster is delivered as one hard block. The following table lists its
 views and the slice's, all built by ``make`` from the repository into
 ``build/``. Each level's views are written from the database that it hands
 on: the slice's final stage and the cluster's ECO stage, as the release
-run r37 built them from a clean checkout (its slice is r32's, bit for
-bit). Both pass sign-off, but flat timing misses one path and one slice
-budget (section 3.2), so the design is not signed off; that item stands
-in ``signoff/pending``.
+run r40 of release 1.0 built them from a clean checkout of commit
+``083b7ee`` (its slice is r32's, bit for bit). Both levels pass sign-off,
+and flat timing holds every path and slice budget (sections 3.2 and 5).
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
@@ -154,7 +153,7 @@ the Liberty views carry for timing.
 
 ``make check-instances`` reports every sensor and SRAM instance of the
 four slices as placed in the cluster (R0 and MY). The following table
-gives its figures for the sensors on the release run r37: the objects of
+gives its figures for the sensors on the release run r40: the objects of
 either level inside the keep-out, the pins reached, the supply vias on the
 rail with the fewest, and the static drop at the sensor's supply pins in
 percent of 0.70 V, as the slice's share (limit 0.3%) plus the cluster's
@@ -226,7 +225,7 @@ exactly those two rows (177.6 ps against 150 ps at ``cfg_vld`` and
 passed.
 
 The following table gives the figures in ps, each the worst over the four
-slices, from the flat timing run of the release run r37. The slice column
+slices, from the flat timing run of the release run r40. The slice column
 gives the longest time that the slice itself takes on the interface,
 behind or ahead of its pin. The two worst figures of an interface need not
 come from the same port.
@@ -234,30 +233,30 @@ come from the same port.
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 Slice ports                                              Dir  Budget  Minimum  Setup at SS      Slice  Hold SS  Hold FF  Result
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
-``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        444.6 (slice 2)  354.5  10.9     10.6     met
-``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        457.4 (slice 1)  191.6  18.3     13.8     met
-``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        399.2 (slice 2)  355.2  12.8     10.7     met
-``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        411.7 (slice 1)  149.8  18.0     13.7     met
-``spn_req_flit``, all but bit 78                         out  550     -70      510.5 (slice 2)  326.0  -63.0    -28.9    met
-``spn_req_vld``                                          out  745     -25      773.6 (slice 1)  156.6  147.1    60.5     setup missed
-``spn_req_flit[78]``                                     out  765     -25      734.4 (slice 2)  131.6  10.6     8.0      met
-``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        342.9 (slice 2)  332.2  105.7    77.3     met
-``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        168.6 (slice 2)  369.0  41.9     20.4     met
-``spn_rsp_crd``                                          out  450     -25      305.0 (slice 3)  161.9  37.7     18.3     met
-``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        203.3 (slice 3)  238.4  43.8     34.5     met
-``sns_start``, ``sns_trim``                              in   300     0        246.1 (slice 2)  382.5  41.1     24.7     met
-``sns_code``, ``sns_valid``                              out  450     -10      316.3 (slice 3)  134.5  17.5     -2.9     met
-``rst_n``, ``scan_in``                                   in   400     0        203.1 (slice 2)  227.6  45.2     23.0     met
-``scan_out``                                             out  755     0        747.0 (slice 3)  152.2  66.6     38.8     met
+``msh_req_vld``, ``msh_req_flit``, ``msh_rsp_crd``       in   475     0        444.4 (slice 2)  354.2  11.4     9.8      met
+``msh_req_crd``, ``msh_rsp_vld``, ``msh_rsp_flit``       out  475     0        455.6 (slice 1)  191.7  19.3     10.3     met
+``mc_req_crd``, ``mc_rsp_vld``, ``mc_rsp_flit``          in   430     0        399.0 (slice 2)  355.2  14.4     10.3     met
+``mc_req_vld``, ``mc_req_flit``, ``mc_rsp_crd``          out  430     0        409.9 (slice 1)  149.8  19.0     10.2     met
+``spn_req_flit``, all but bit 78                         out  550     -70      535.8 (slice 2)  324.3  -68.2    -41.0    met
+``spn_req_vld``                                          out  745     -25      728.6 (slice 3)  130.4  150.9    71.7     met
+``spn_req_flit[78]``                                     out  765     -25      724.1 (slice 2)  149.2  -5.5     -0.1     met
+``spn_req_xc_crd``, ``spn_req_rs_crd``                   in   450     0        351.5 (slice 2)  299.4  131.5    90.7     met
+``spn_rsp_vld``, ``spn_rsp_flit``                        in   350     0        161.3 (slice 3)  366.1  29.2     8.6      met
+``spn_rsp_crd``                                          out  450     -25      300.8 (slice 2)  159.1  37.2     -9.6     met
+``cfg_vld``, ``cfg_commit``, ``cfg_addr``, ``cfg_data``  in   350     0        135.5 (slice 3)  237.3  4.7      1.4      met
+``sns_start``, ``sns_trim``                              in   300     0        224.6 (slice 2)  379.3  38.8     27.6     met
+``sns_code``, ``sns_valid``                              out  450     -10      358.7 (slice 2)  133.9  79.0     3.2      met
+``rst_n``, ``scan_in``                                   in   400     0        192.0 (slice 2)  223.0  55.9     31.7     met
+``scan_out``                                             out  755     0        739.1 (slice 2)  150.8  71.6     40.6     met
 =======================================================  ===  ======  =======  ===============  =====  =======  =======  ============
 
-The spine valid misses its budget at slice 1 by 28.6 ps. Its worst path
-ends at an XC station queue's clock gate, whose clock arrives about 180
-ps before the registers' mean, and the whole path misses flat setup by
-6.0 ps (section 5). In r34, a build of the same flow whose ECO stage ran
-by hand, the same budget read 750.7 ps and the path met flat setup by
-17.2 ps; the release build's clock stage placed that gate's clock 31 ps
-earlier (run record r37, section 3). ``scan_in`` is not judged for setup,
+The spine valid holds its budget with 16.4 ps to spare at slice 3. In
+r37 it took 773.6 ps at slice 1, because the path ends at an XC station
+queue's clock gate, clocked about 200 ps before the registers' mean, and
+the cluster's flow repaired it only to its own cycle. The flow now gives
+the valid and the route bit a buffer per station and repairs the queue
+gates to 30 ps more setup uncertainty (specification section 11.2, run
+record r38). ``scan_in`` is not judged for setup,
 because the cluster cuts setup into it in ``func`` (specification
 section 8.4).
 
@@ -310,29 +309,27 @@ output path alone takes about 330 ps at SS.
 The flat timing run measures ``clk`` at every register of both levels with
 extracted parasitics, in ``func`` at SS and FF. The following table gives
 the late arrivals of the rising edge in ps, with the 5% derate, from the
-flat timing run of the release run r37. The SRAMs are left out, as the
+flat timing run of the release run r40. The SRAMs are left out, as the
 port budgets' mean clock arrival leaves macros out.
 
 =========================  ======  ========  =======  =======  ========  =======  =======
 Registers                  Count   First SS  Last SS  Mean SS  First FF  Last FF  Mean FF
 =========================  ======  ========  =======  =======  ========  =======  =======
-top level                  6,340   172.2     593.7    525.7    109.5     384.0    324.0
-``u_slice0``               8,151   478.7     577.1    536.2    289.0     349.4    324.0
-``u_slice1``               8,151   479.8     578.2    537.3    289.0     349.4    324.0
-``u_slice2``               8,151   459.9     558.2    517.3    289.7     350.1    324.7
-``u_slice3``               8,151   463.5     561.8    520.9    291.9     352.2    326.8
-both levels                38,944  172.2     593.7    527.6    109.5     384.0    324.7
-both, without the divider  38,942  459.9     593.7             289.0     384.0
+top level                  6,340   172.8     592.0    544.4    109.9     375.4    334.6
+``u_slice0``               8,151   490.0     588.3    547.4    294.7     355.1    329.7
+``u_slice1``               8,151   496.7     595.1    554.2    296.2     356.6    331.2
+``u_slice2``               8,151   478.9     577.2    536.4    299.9     360.3    334.9
+``u_slice3``               8,151   481.2     579.5    538.6    302.0     362.4    337.0
+both levels                38,944  172.8     595.1    544.2    109.9     375.4    333.4
+both, without the divider  38,942  460.3     595.1             285.2     375.4
 =========================  ======  ========  =======  =======  ========  =======  =======
 
 The divider's flop is the first register, because it is clocked from the
 port through a delay chain of its own (section 4.1). Without it, ``clk``
-spreads over 133.8 ps at SS and 95.0 ps at FF. Inside each slice the
+spreads over 134.8 ps at SS and 90.2 ps at FF. Inside each slice the
 spread is 98.3 ps at SS and 60.4 ps at FF. The slices' means lie from
-8.4 ps before to 11.6 ps after the top's own at SS and within 2.8 ps of it
-at FF. Slices 0 and 1 stand 10.5 and 11.6 ps after it at SS, as in r34,
-where the routed clock of those slices came 10 to 12 ps later than on the
-global routes on which their pins are sized to their target.
+8.0 ps before to 9.8 ps after the top's own at SS and within 4.9 ps of it
+at FF.
 
 4.3 Sensor clock phase
 ----------------------
@@ -340,27 +337,27 @@ global routes on which their pins are sized to their target.
 ``clk_sns`` rises with every eighth rising edge of ``clk``. The following
 table gives both clocks' late arrivals in ps at each slice's pins, taken
 at the first cell behind each pin, and the phase of ``clk_sns`` after
-``clk``, from the flat timing run of the release run r37.
+``clk``, from the flat timing run of the release run r40.
 
 ============  ==========  ==============  ========  ==========  ==============  ========
 Slice         ``clk`` SS  ``clk_sns`` SS  Phase SS  ``clk`` FF  ``clk_sns`` FF  Phase FF
 ============  ==========  ==============  ========  ==========  ==============  ========
-``u_slice0``  232.1       422.9           190.7     142.8       253.4           110.6
-``u_slice1``  234.3       423.0           188.7     143.1       253.4           110.3
-``u_slice2``  216.7       421.8           205.0     144.8       252.9           108.1
-``u_slice3``  220.3       421.6           201.2     146.9       252.8           105.9
+``u_slice0``  244.6       434.3           189.7     149.0       258.7           109.7
+``u_slice1``  245.6       434.2           188.6     148.4       258.5           110.2
+``u_slice2``  231.1       432.1           201.0     153.4       257.1           103.7
+``u_slice3``  234.6       432.0           197.4     155.7       256.9           101.2
 ============  ==========  ==============  ========  ==========  ==============  ========
 
-``clk_sns`` reaches the four slices within 1.4 ps of each other at SS. The
+``clk_sns`` reaches the four slices within 2.3 ps of each other at SS. The
 global route stage moves each slice's ``clk_sns`` pin with its ``clk`` pin
-in steps of one buffer, so the phase differs by up to 16.3 ps between the
+in steps of one buffer, so the phase differs by up to 12.4 ps between the
 slices at SS.
 
 The slice alone times both pins at the same instant, so a scan chain link
 from a ``clk`` flop into a ``clk_sns`` flop loses the phase in flat timing.
 The only such link runs from ``u_request.rule_limit[424]`` into
-``sensor_trim[1]``. On r37 every path meets hold in ``shift`` at FF by
-8.7 ps or more, this link among them. The slice itself carries no margin
+``sensor_trim[1]``. On r40 every path meets hold in ``shift`` at FF by
+3.5 ps or more, this link among them. The slice itself carries no margin
 for the phase. Links the other way gain the phase.
 
 In ``shift`` the test mux brings ``clk`` to the ``clk_sns`` pins without
@@ -389,7 +386,7 @@ section 4 (``clocks_SS.rpt`` and ``clocks_FF.rpt``) and the budget table of
 section 3.2 (``budgets.rpt``).
 
 The following table gives the worst slack in ps of the flat timing run of
-the release run r37, whose excerpts are kept in ``runs/r37_flat_timing/``.
+the release run r40, whose excerpts are kept in ``runs/r40_flat_timing/``.
 The sensor rows are the readout's registers to the slice ports, the
 retiming flops to the sensor's pins (60 ps setup and 30 ps hold) and the
 sensor's code to its capture registers. The spine rows are the upper
@@ -399,23 +396,20 @@ stations' credits back to them.
 ===============  =============  ============  =============  ============  ==============  =============  ==============  =============
 Paths            func SS setup  func SS hold  func FF setup  func FF hold  shift SS setup  shift SS hold  shift FF setup  shift FF hold
 ===============  =============  ============  =============  ============  ==============  =============  ==============  =============
-all              -6.0           22.1          123.7          8.7           854.2           22.1           880.8           8.7
-sensor ports     203.6          212.9         470.1          114.6         4319.3          209.1          4593.8          91.7
-sensor pins      6873.7         78.9          7027.9         24.4          4601.7          78.9           4755.9          24.4
-sensor code      400.2          116.6         596.8          45.8          4491.1          116.6          4687.8          45.8
-spine, slice 2   34.2           181.1         346.2          124.1         4125.2          181.1          4437.2          124.1
-credit, slice 2  154.8          355.0         403.1          180.1         4245.8          355.0          4494.1          180.1
-spine, slice 3   52.7           185.4         348.7          118.3         4143.7          185.4          4439.7          118.3
-credit, slice 3  182.3          293.5         460.9          162.5         4273.3          293.5          4551.9          162.5
+all              17.5           18.8          145.0          3.5           854.2           18.8           880.8           3.5
+sensor ports     228.9          213.5         485.8          116.2         4304.2          253.7          4579.8          125.6
+sensor pins      6873.7         78.9          7028.0         24.5          4601.7          78.9           4756.0          24.5
+sensor code      359.1          120.9         563.4          51.8          4450.1          120.9          4654.4          51.8
+spine, slice 2   36.3           141.4         379.7          95.0          4127.3          141.4          4470.7          95.0
+credit, slice 2  170.6          382.6         443.0          212.2         4261.6          382.6          4534.0          212.2
+spine, slice 3   32.1           117.9         388.5          88.2          4123.1          117.9          4479.5          88.2
+credit, slice 3  200.7          348.2         460.6          200.9         4291.7          348.2          4551.6          200.9
 ===============  =============  ============  =============  ============  ==============  =============  ==============  =============
 
-Hold is met in both modes at both corners and setup in ``shift`` and in
-``func`` at FF. Setup in ``func`` at SS misses by 6.0 ps on one path, from
-slice 1's ``spn_req_vld`` register to the XC station's clock gate of
-section 3.2, which the cluster's own sign-off reads at +1.8 ps from the
-slice's timing view: flat timing derates the slice's own clock and data
-paths as well. The run counts 2 failures: that path and the budget miss of
-section 3.2. Both stand in ``signoff/pending``.
+Every path meets setup and hold in both modes at both corners. The worst
+setup path at SS lies inside slices 0 and 3 (``p2_residue``, +17.5 ps),
+and the worst hold path at FF is the scan path from ``scan_in[17]`` into
+an XC station queue register (+3.5 ps).
 
 6 Power
 =======

@@ -78,6 +78,9 @@ r37    both         flat timing     -6.0      --        +22.1 / +8.7    --      
 r38a   sad_cluster  global route    +31.5     0         +17.0 / +12.0   --        --     --              r38_spine_valid.rst
 r38b   sad_cluster  global route    +14.8     0         +18.4 / +13.0   0         --     69.3%           r38_spine_valid.rst
 r39    sad_cluster  ECO, sign-off   +27.5     0         +18.8 / +3.5    0         0      69.4%           r39_release_names.rst
+r40    sad_slice    sign-off        +2.3      0         +30.2 / +8.2    0         0      58.9%           r40_release_run.rst
+r40    sad_cluster  ECO, sign-off   +27.5     0         +18.8 / +3.5    0         0      69.4%           r40_release_run.rst
+r40    both         flat timing     +17.5     --        +18.8 / +3.5    --        --     --              r40_release_run.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

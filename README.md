@@ -15,37 +15,26 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of the release run r37 after its ECO
+The picture is the routed cluster of release 1.0 (run r40) after its ECO
 stage (196.416 x 336.192 um): the
 four slices as macros (right column mirrored), the spine's wiring between
 them and the XC and RS bottom stations in the strip below. The routed
 slice is in `runs/img/sad_slice_routed.png` (run r32).
 
-**Status: both levels pass sign-off; flat timing misses one path and
-one slice budget, so the design is not signed off; release 1.0 is not
-made.** The release run r37 built both levels from a clean checkout of
-commit `84e75f0` with `make release`: the slice (bit for bit r32's) and
-the cluster gave SIGNOFF PASS in their whole runs and in their runs with
-the release bars, and every step passed but flat timing, which misses
-setup by 6.0 ps on slice 1's spine valid into an XC station clock gate
-and that valid's output budget by 28.6 ps (773.6 ps against 745 ps), the
-row in `signoff/pending`. Every other check of the project's own passed on
-r37. The cluster of run r34, whose ECO stage ran by hand with the flow's
-scripts, had met flat setup (+17.2 ps) and missed the budget by 5.7 ps;
-a clean checkout does not rebuild it bit for bit (see the open list).
+**Status: release 1.0, commit `083b7ee`, is signed off.** The release
+run r40 ran `make release` from a clean checkout of that commit: both
+levels gave SIGNOFF PASS in their whole runs and in their runs with the
+release bars, every check of the project's own passed, and flat timing
+is clean in both modes at both corners with every slice budget held
+(`runs/r40_release_run.rst`). `signoff/pending` is empty. The cluster's
+flow now holds the slices' spine request budgets: each slice's valid and
+route bit get a buffer per bottom station, and the stations' queue clock
+gates are repaired to 30 ps more setup uncertainty (r38), which took the
+spine valid's budget from 773.6 ps (r37) to 728.6 ps against 745 ps. The
+first release run with that change, r39, failed on one name given to a
+cell and its net, fixed in `083b7ee` (`runs/r39_release_names.rst`).
 DRC passed at the default windows and at seeds 2 and 3 at both levels
-(slice r32, cluster r34 and r37).
-
-Since r37 the cluster's flow holds the slices' spine request budgets: each
-slice's valid and route bit get a buffer per bottom station, and the
-stations' queue clock gates are repaired to 30 ps more setup uncertainty
-(`runs/r38_spine_valid.rst`). The first release run with these changes,
-r39 from a clean checkout of commit `4ed113a`, built both levels, and the
-slice passed sign-off again, but the cluster's netlist named one inserted
-cell and its net alike, so its sign-off and every check that reads the
-netlist failed (`runs/r39_release_names.rst`). Its timing checks read
-setup +27.5 ps at SS, no longer on a spine request. Commit `083b7ee`
-fixes the name.
+(slice r32, cluster r40).
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -56,43 +45,43 @@ checks' reset condition (r14).
 
 The figures come from the runs named in the last column (records in
 `runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
-`813d3c0`, and for the release run r37 (both levels from a clean
-checkout) at commit `84e75f0`. "Sign-off" marks a figure of the sign-off command's own run,
-with parasitics that it extracted.
+`813d3c0`, and for the release run r40 at commit `083b7ee`. "Sign-off"
+marks a figure of the sign-off command's own run, with parasitics that it
+extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +2.3 ps (sign-off) | r32 |
 | Hold, slice | SS and FF | +30.2 ps at SS, +8.2 ps at FF (sign-off) | r32 |
-| Core clock, cluster | 909 ps at SS | setup slack +1.8 ps (sign-off) | r37 |
-| Hold, cluster | SS and FF | +22.1 ps at SS, +9.8 ps at FF in `func` and in `shift` (sign-off) | r37 |
-| Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,012.0 ps (cluster, r37) at SS; hold as in `func` (sign-off) | r32, r37 |
+| Core clock, cluster | 909 ps at SS | setup slack +27.5 ps (sign-off) | r40 |
+| Hold, cluster | SS and FF | +18.8 ps at SS, +3.5 ps at FF in `func` and in `shift` (sign-off) | r40 |
+| Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,071.8 ps (cluster, r40) at SS; hold as in `func` (sign-off) | r32, r40 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.9% routed | r32 |
-| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r37 |
+| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r40 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 1.3% of cells in the slice, 1.6% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r37 |
+| SLVT share | at most 35% | 1.3% of cells in the slice, 1.5% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r40 |
 | Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r32 |
-| Static IR drop, cluster | 2.0% per rail | 0.86% VDD, 0.87% VSS (sign-off, each slice one load) | r37 |
+| Static IR drop, cluster | 2.0% per rail | 0.92% VDD, 0.89% VSS (sign-off, each slice one load) | r40 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r32 |
-| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r37 |
-| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r37 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r37 |
+| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r40 |
+| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r40 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r40 |
 | Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r32 |
-| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r37 |
-| Power | | slice 26.44 mW (r32), cluster 112.5 mW (r37) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32, r37 |
-| Flat timing | no violation, both modes, SS and FF | missed: `func` setup -6.0 ps at SS (slice 1's spine valid); hold +22.1 ps at SS and +8.7 ps at FF in `func` and `shift`; one slice budget missed: `spn_req_vld` 773.6 ps against 745 ps (r34: setup +17.2 ps, the budget 750.7 ps) | r37 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks in the workspace, r32; the same with the release bars, r37), cluster PASS (30 checks in the workspace, r34; 29 with the release bars from the clean checkout, where the lock is not applicable, r37) | r32, r34, r37 |
+| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r40 |
+| Power | | slice 26.44 mW (r32), cluster 112.7 mW (r40) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32, r40 |
+| Flat timing | no violation, both modes, SS and FF | setup +17.5 ps at SS in `func` and +854.2 ps in `shift`; hold +18.8 ps at SS and +3.5 ps at FF in both modes; every slice budget held (`spn_req_vld` 728.6 ps against 745 ps) | r40 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks, 30 with the release bars), lock compared, from the clean checkout | r40 |
 
-The project's own checks passed on the release run r37: the scan shift
+The project's own checks passed on the release run r40: the scan shift
 simulation through all four chains of the slice (2,040 flops each) and
 through all 18 chains of the cluster, the four-state reset simulation,
-both levels' floorplan checks, the Vt check, the slice's sensor drop, the
-cluster's share of the sensor drop and the instance check of every sensor
-and SRAM, whose two bad-input cases were both caught on r37.
-Flat timing fails on one path and one slice budget (see the open list).
+flat timing across both levels, both levels' floorplan checks, the Vt
+check, the slice's sensor drop, the cluster's share of the sensor drop
+and the instance check of every sensor and SRAM, whose two bad-input cases
+were both caught on r37.
 
 ## Closed and open
 
@@ -140,46 +129,23 @@ built by make from a clean checkout (2 hold buffers, every net routed
 again with 0 violations), `make release` runs through every step, and
 the integration notes carry the release run's figures.
 
-Open, each with its cause in the run named and a row in `signoff/pending`
-where a check misses:
+Closed in r38 to r40 (`runs/r38_spine_valid.rst`,
+`runs/r40_release_run.rst`): the spine valid's budget and flat setup,
+release 1.0 from a clean checkout, and the lock compared in the release
+runs (the clone lay beside the workspace).
 
-* flat timing on the release run r37 misses setup by 6.0 ps at SS on
-  slice 1's `spn_req_vld` into the XC station's queue clock gate
-  (`g_slice[1]`, entry 3), and that valid's output budget by 28.6 ps
-  (773.6 ps against 745 ps). The cluster's sign-off reads the same path at
-  +1.8 ps. The gate's clock arrives 180 ps before the registers' mean, and
-  in r37 31 ps earlier than in r34, where the path had +25.0 ps at
-  sign-off, flat setup was met (+17.2 ps) and the budget missed by 5.7 ps
-  (slice 1 clocked 11.3 ps after the top's mean). Four attempts are on
-  record (r28, r33, r34, r36). In trial r36 the ECO stage trimmed the
-  clock pins again on the extraction, which brought slice 1 to within
-  1.3 ps of the mean, but its reroute laid the valid's spine wire 9 ps
-  slower, so the figure came to 751.8 ps, and the earlier launch broke the
-  spine request's hold minimum; the edit was not kept
-  (`runs/r36_clock_trim_trial.rst`). The cluster's flow times this path
-  only against its own cycle, and the budget holds only with about 31 ps
-  of sign-off slack on it (r34: +25.0 ps gave 750.7 ps), so no repair
-  worked on it. The cluster's flow now repairs these paths to the budgets
-  (r38: the worst spine valid path 77.1 ps on global routes, against
-  10.8 ps for r37), but no release run has yet measured flat timing with
-  that change (r39 failed first on the netlist name). The design is not
-  signed off;
-* the cluster did not rebuild bit for bit: a clean checkout agrees with
-  r34 up to global placement, and the repair stage's `optimize_mirroring`
-  gave a wire length 0.4 um apart on identical inputs. Four more runs of
-  that stage, at 8 and at 1 thread, each repeated the clean checkout's
-  database to the byte, so the step does not always repeat, and not for
-  the thread count (r36 record, section 4). The release run's cluster thus
-  differs from r34's, most on the path above;
-* the ECO stage reroutes every signal net from global routes, since the
-  router's incremental pass on a routed database stopped with DRT-1231 on
-  untouched flops (r16, r25, r32); the whole stage took 34 minutes at the
-  cluster in r37, where make ran it from a clean checkout;
-* hand-off release 1.0 is not made: `make release` from a clean checkout
-  (r37) ended with `release: FAILED` on flat timing alone, and `make
-  handoff RUN=r37` built the hand-off folder from it
-  (`runs/r37_release_run.rst`). The release run's lock check was not
-  applicable, as the clean checkout lay outside the project's workspace;
+Open, each with its cause in the run named:
+
+* the cluster did not rebuild bit for bit between r34 and r37: the repair
+  stage's `optimize_mirroring` gave a wire length 0.4 um apart on
+  identical inputs. Every rerun of that stage since, at 8 and at 1 thread,
+  repeated its input's database to the byte (four on r37, one on r39), so
+  the cause is not known (r36 record, section 4);
+* the ECO stage reroutes every signal net from global routes when it
+  changes the netlist, since the router's incremental pass on a routed
+  database stopped with DRT-1231 on untouched flops (r16, r25, r32); in
+  r40 it found nothing to repair at either mode and took 104 s;
+* the integration notes carry the figures of r37, not of release 1.0;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
