@@ -490,6 +490,9 @@ cluster is signed off the hand-off keeps its reports with the misses that
 stand in ``signoff/pending``. Any other failure of the flat timing, such
 as a session that did not finish, stops the hand-off.
 
-The release run r37 built this folder from a clean checkout (29 files and
-the manifest, commit ``df88f6f``, run r37). Its flat timing reports carry
-the two misses of section 5.
+The release run r40 built this folder with ``make handoff RUN=r40`` in
+its clean checkout at commit ``130d7be``, which adds the release's
+records to ``083b7ee`` (29 files and the manifest, not marked dirty). The
+hand-off ran the cluster's sign-off again (SIGNOFF PASS, its record
+check now comparing the committed figures) and flat timing, which
+passed.

@@ -124,9 +124,22 @@ Every other budget holds as well (``runs/r40_flat_timing/budgets.rpt``).
 The slices are clocked 8.0 ps before to 9.8 ps after the top's mean at SS
 (544.4 ps).
 
-6 Not run
+6 Hand-off
+==========
+
+With the release's ``runs/signoff.csv`` committed (commit ``130d7be``),
+``make handoff RUN=r40`` ran in the same clone, checked out clean at that
+commit. It ran the cluster's whole sign-off again (SIGNOFF PASS, 30
+checks, its ``record`` check comparing 18 figures with the committed
+file) and flat timing (passed), and wrote ``build/handoff`` with 29 files
+and the manifest, every file on commit ``130d7be`` and run r40, none
+marked dirty. ``make ci`` passed (4 of 4) in a clean checkout of
+``130d7be`` with an empty home folder.
+
+7 Not run
 =========
 
 Nothing of ``make release`` was left out. The slice's DRC at seeds 2 and 3
 was not run again, since its layout is r32's, where it passed. The
-integration notes still carry r37's figures.
+instance check's two bad-input cases (``make check-instances-cases``)
+were not run on r40; they were last run, and caught, on r37.

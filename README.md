@@ -26,7 +26,9 @@ run r40 ran `make release` from a clean checkout of that commit: both
 levels gave SIGNOFF PASS in their whole runs and in their runs with the
 release bars, every check of the project's own passed, and flat timing
 is clean in both modes at both corners with every slice budget held
-(`runs/r40_release_run.rst`). `signoff/pending` is empty. The cluster's
+(`runs/r40_release_run.rst`). `signoff/pending` is empty. `make handoff
+RUN=r40` then built the hand-off folder at commit `130d7be`, which adds
+the release's records (29 files and the manifest). The cluster's
 flow now holds the slices' spine request budgets: each slice's valid and
 route bit get a buffer per bottom station, and the stations' queue clock
 gates are repaired to 30 ps more setup uncertainty (r38), which took the
@@ -145,7 +147,6 @@ Open, each with its cause in the run named:
   changes the netlist, since the router's incremental pass on a routed
   database stopped with DRT-1231 on untouched flops (r16, r25, r32); in
   r40 it found nothing to repair at either mode and took 104 s;
-* the integration notes carry the figures of r37, not of release 1.0;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
