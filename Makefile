@@ -17,6 +17,7 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/ci.mk
 include mk/handoff.mk
+include mk/base.mk
 
 # Slice to GDS, then its views for the cluster and its shift mode reports
 slice: $(BUILD)/sad_slice/5_2_placed.png $(SLICE_LAYOUT).gds $(SLICE_LAYOUT).png $(SLICE_VIEWS) \
