@@ -111,7 +111,7 @@ Name                 Dir  Width  Clock    Edge    Description
 ``spn_rs_rsp_vld``   in   1      ``clk``  bottom  RS response flit valid
 ``spn_rs_rsp_flit``  in   64     ``clk``  bottom  RS response flit
 ``spn_rs_rsp_crd``   out  1      ``clk``  bottom  credit for the cluster RS response queue
-``throttle``         out  1      ``clk``  bottom  1 while any slice is over the trip level or gave no reading
+``throttle``         out  1      ``clk``  bottom  1 while any slice is held over or gave no reading
 ===================  ===  =====  =======  ======  =============================================================
 
 4 Link protocol
@@ -205,20 +205,28 @@ Address     Field      Bits   Reset    Access
 0x303       trim       7:0    0x80     W
 0x304       enable     0      1        W
 0x304       telemetry  1      1        W
+0x305       release    9:0    1023     W
 ==========  =========  =====  =======  =========
 
 The target entries at 0x100 + i are the shadow half of the target-list
 SRAM, whose contents are not reset. The active half is half 0 after reset.
 Registers 0x000 to 0x200 are held in every slice and written in all four at
-once. Registers 0x300 to 0x304 are held in the readout at the top.
+once. Registers 0x300 to 0x305 are held in the readout at the top. The
+slices see a write of 0x305 on the broadcast bus and ignore it, as they
+ignore every address that they do not decode. Register 0x305, the throttle
+release level, is new in release 1.1; with its reset value the throttle
+behaves as in release 1.0.
 
 A write to the slice identity (0x200) under traffic takes effect at the
 edge at which the write is done (block specification, section 6.2), and
 every request that is in P3 after that edge is routed by the new identity.
 
 A write to the readout period or timeout during a measurement applies to
-that measurement or to the next one, and the order is free. The trip level
-that is held at the end of a measurement applies to it. A trim write
+that measurement or to the next one, and the order is free. The trip and
+release levels that are held at the end of a measurement apply to it: a
+write of either that is done in the cycle in which a measurement ends
+takes effect from the next measurement, and that measurement's ``throttle``,
+held bits and telemetry packet use the old value. A trim write
 applies to the next measurement that starts after the write is done.
 Clearing ``enable`` starts no further measurement, and a measurement already
 started is completed and reported.
@@ -324,7 +332,8 @@ response is discarded, and nothing accepted before the reset leaves after
 it. Every valid and credit output is 0 during reset, and the credits
 return after the receiver's wait (block specification, section 8.2). After
 reset every rule is invalid, the readout registers hold their reset values,
-the telemetry sequence restarts at 0 and ``throttle`` is 0 until the first
+the telemetry sequence restarts at 0, every slice's held bit is 0, and
+``throttle`` is 0 until the first
 measurement ends.
 
 The first flit that a partner can send after reset uses the first credit

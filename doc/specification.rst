@@ -161,8 +161,8 @@ Bits         Field        Meaning
 39:0         code         ``code`` of slice k in bits 10k+9:10k, 0 for a
                           slice that gave no reading
 43:40        fresh        bit k: slice k gave a reading in this measurement
-47:44        over         bit k: slice k is at or above the trip level, or
-                          gave no reading
+47:44        over         bit k: slice k gave no reading, or is held over
+                          (section 7.3)
 55:48        sequence     measurement number, modulo 256, 0 after reset
 79           telem        1
 ===========  ===========  ================================================
@@ -466,6 +466,7 @@ Address         Contents (data bits)
 0x302           trip level, 9:0 (reset 1023)
 0x303           sensor trim, 7:0 (reset 0x80)
 0x304           readout control: enable 0 (reset 1), telemetry 1 (reset 1)
+0x305           throttle release level, 9:0 (reset 1023); from release 1.1
 ==============  ==========================================================
 
 Every register resets to zero unless the table gives another value. The
@@ -558,9 +559,26 @@ outside this window is ignored, so the readout ignores a ``done`` that it did
 not start.
 
 At the end of each measurement (all four read, or the timeout) the readout
-sets ``over`` for each slice whose code is at or above the trip level or
-which gave no reading, drives ``throttle`` to the OR of ``over`` until the next
-measurement ends, and, with telemetry enabled, sends a telemetry packet. A
+first updates a held bit ``hot`` for each slice: a reading at or above the
+trip level sets it, a reading below the release level clears it, and a
+slice that gave no reading keeps it. Where a reading is both at or above
+the trip level and below the release level, it sets the bit. The readout
+then sets ``over`` for each slice that gave no reading or whose ``hot`` bit,
+as just updated, is set, drives ``throttle`` to the OR of ``over`` until the
+next measurement ends, and, with telemetry enabled, sends a telemetry
+packet whose ``over`` field carries ``over``. The trip and release levels
+used are those in the registers in the cycle in which the measurement
+ends; a write of either in that cycle takes effect from the next
+measurement. ``hot`` is 0 after reset, and ``hot``, ``over`` and ``throttle``
+keep their values while the readout is disabled and while no measurement
+ends.
+
+A missed reading sets ``over`` for that measurement alone and neither sets
+nor clears ``hot``, so a slice that was never read at or above the trip
+level is not held over. With the release level at or above the trip level,
+a reading clears ``hot`` exactly when it is below the trip level, so
+``over`` is that of release 1.0 (a reading at or above the trip level, or no
+reading); the reset levels (1023 and 1023) give release 1.0's behaviour. A
 packet still waiting for the XC link when the next one is ready is replaced
 by it, and the sequence number shows the gap. A measurement that ends with
 its last reading puts its telemetry packet on the XC request pins 9 cycles
@@ -833,7 +851,9 @@ after a write header, go to the configuration decoder instead of a slice.
 broadcast bus of section 6.1 to all four slices through the response and
 configuration stations, with the same number of registers to each slice,
 and sends nothing in the cycle after a commit. Writes to the readout
-registers (0x300 to 0x304) are done at the top.
+registers (0x300 to 0x305) are done at the top. The slices ignore the
+address 0x305 on the broadcast bus, as they ignore every address that they
+do not decode.
 
 11 Port budgets
 ===============

@@ -30,9 +30,15 @@ module sad_sensor_readout
   output logic                   throttle
 );
 
+  // Throttle release level, a register of the readout alone. It is not in
+  // sad_pkg, which the slice compiles too.
+  localparam logic [11:0] CFG_RELEASE   = 12'h305;
+  localparam logic [9:0]  RELEASE_RESET = 10'd1023;
+
   logic [17:0]              period;
   logic [15:0]              timeout;
   logic [CODE_W-1:0]        trip;
+  logic [CODE_W-1:0]        release_level;
   logic                     enable;
   logic                     telemetry;
   logic [17:0]              period_count;
@@ -43,6 +49,8 @@ module sad_sensor_readout
   logic                     finish;
   logic [3:0]               fresh;
   logic [3:0]               over;
+  logic [3:0]               hot;
+  logic [3:0]               hot_next;
   logic [3:0][CODE_W-1:0]   code;
   logic [7:0]               sequence_number;
   logic [4*CODE_W-1:0]      packet_code;
@@ -57,6 +65,7 @@ module sad_sensor_readout
       period    <= PERIOD_RESET;
       timeout   <= TIMEOUT_RESET;
       trip      <= TRIP_RESET;
+      release_level <= RELEASE_RESET;
       sns_trim  <= TRIM_RESET;
       enable    <= 1'b1;
       telemetry <= 1'b1;
@@ -65,6 +74,7 @@ module sad_sensor_readout
         CFG_PERIOD:  period    <= write_data[17:0];
         CFG_TIMEOUT: timeout   <= write_data[15:0];
         CFG_TRIP:    trip      <= write_data[CODE_W-1:0];
+        CFG_RELEASE: release_level <= write_data[CODE_W-1:0];
         CFG_TRIM:    sns_trim  <= write_data[TRIM_W-1:0];
         CFG_CONTROL: begin
           enable    <= write_data[0];
@@ -135,7 +145,28 @@ module sad_sensor_readout
       end
     end
 
-    assign over[slice] = !fresh[slice] || (code[slice] >= trip);
+    // Held bit: set by a reading at or above the trip level, cleared by a
+    // reading below the release level, kept by a missed reading. Setting
+    // wins where both hold.
+    always_comb begin
+      hot_next[slice] = hot[slice];
+      if (fresh[slice] && code[slice] < release_level) begin
+        hot_next[slice] = 1'b0;
+      end
+      if (fresh[slice] && code[slice] >= trip) begin
+        hot_next[slice] = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hot[slice] <= 1'b0;
+      end else if (finish) begin
+        hot[slice] <= hot_next[slice];
+      end
+    end
+
+    assign over[slice] = !fresh[slice] || hot_next[slice];
   end
 
   // Throttle and sequence number at the end of each measurement
