@@ -16,7 +16,7 @@ BASE_CLUSTER := $(BASE_DIR)/build/sad_cluster
 
 # Files of release 1.0 that the base comparison and the ECO read
 BASE_OUTPUTS := $(addprefix $(BASE_SLICE)/,6_final.v 6_final.def 6_final.spef 6_final.gds) \
-                $(addprefix $(BASE_CLUSTER)/,9_eco.v 9_eco.def 9_eco.spef 9_eco.gds 9_eco.odb 6_final.odb)
+                $(addprefix $(BASE_CLUSTER)/,9_eco.v 9_eco.def 9_eco.spef 9_eco.gds 9_eco.odb 4_pdn.odb)
 
 .PHONY: base base-compare base-signoff
 
@@ -53,3 +53,26 @@ base-compare: $(BASE_OUTPUTS)
 # configuration, for a rebuild that differs from release 1.0
 base-signoff: $(BASE_OUTPUTS)
 	cd $(BASE_SRC) && $(SIGNOFF) run signoff/sad_cluster.toml -D layout=9_eco --out ../signoff/sad_cluster
+
+# The slice is release 1.0's: every source that its stages read is the
+# base's byte for byte, and its netlist, DEF and SPEF (without *DATE) equal
+# the base's own build
+SLICE_SOURCES = $(sad_slice_RTL) $(sad_slice_SDC) $(SENSOR_VIEWS) \
+                $(wildcard flow/sad_slice/*) $(filter $(patsubst $(BASE_SRC)/%,%,$(wildcard $(BASE_SRC)/flow/lib/*)),$(wildcard flow/lib/*))
+
+.PHONY: check-slice-base
+check-slice-base: $(BASE_OUTPUTS) $(SLICE_LAYOUT).v $(SLICE_LAYOUT).def $(SLICE_LAYOUT).spef
+	@status=0; \
+	for file in $(SLICE_SOURCES); do \
+	    cmp -s $$file $(BASE_SRC)/$$file || { echo "FAIL $$file differs from release 1.0's"; status=1; }; \
+	done; \
+	for file in 6_final.v 6_final.def; do \
+	    cmp -s $(BUILD)/sad_slice/$$file $(BASE_SLICE)/$$file || { echo "FAIL sad_slice/$$file differs from the base's"; status=1; }; \
+	done; \
+	grep -v '^\*DATE' $(BUILD)/sad_slice/6_final.spef > $(BASE_DIR)/slice_spef.main; \
+	grep -v '^\*DATE' $(BASE_SLICE)/6_final.spef > $(BASE_DIR)/slice_spef.base; \
+	cmp -s $(BASE_DIR)/slice_spef.main $(BASE_DIR)/slice_spef.base \
+	    || { echo "FAIL sad_slice/6_final.spef differs from the base's"; status=1; }; \
+	rm -f $(BASE_DIR)/slice_spef.main $(BASE_DIR)/slice_spef.base; \
+	echo "check-slice-base: $(words $(SLICE_SOURCES)) sources and 3 results compared"; \
+	test $$status -eq 0

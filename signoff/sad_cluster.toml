@@ -10,7 +10,7 @@ patience = 4
 # The stage that the cluster hands on (sad_cluster_LAYOUT in mk/flow.mk),
 # which make passes with -D layout=
 [vars]
-layout = "6_final"
+layout = "14_patch"
 
 [files]
 synth = "build/sad_cluster/1_synth.v"
@@ -77,6 +77,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis, and the clock divider's flop takes its scan enable from test_mode, so both test controls are held at their functional values"
+
+# Release 1.1 is a functional ECO on release 1.0's cluster (mk/base.mk,
+# mk/patch.mk). The patch adds the release level's registers and logic
+# beside the readout and removes the 1.0 gates that they replace, and
+# every other cell of 1.0 keeps its place.
+[frozen]
+start  = "build/base/build/sad_cluster/9_eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Power
 # The slices count at their own run's power, which holds their SRAMs at

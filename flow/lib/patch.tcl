@@ -1,0 +1,73 @@
+# ==========================================================================
+# patch.tcl
+# Functional ECO patch on the base layout
+# ==========================================================================
+
+set stage_input  $::env(BASE_DB)
+set stage_output build/$::env(DESIGN)/10_patch.odb
+set clock_tree_built 1
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/lib/patch_procs.tcl
+set block [ord::get_db_block]
+
+# Base cells keep their places and, once the patch is in, their sizes
+# through every ECO stage. Fill goes until the final stage puts it back
+# around the new cells.
+remove_fillers
+set base_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend base_cells $inst
+    }
+}
+puts "ECO: [llength $base_cells] base cells locked"
+
+# The readout's registers anchor new cells with no placed neighbour
+set anchor_x 0
+set anchor_y 0
+set anchor_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_sensor_readout.*_reg [$inst getName]]} {
+        lassign [eco_center $inst] x y
+        set anchor_x [expr {$anchor_x + $x}]
+        set anchor_y [expr {$anchor_y + $y}]
+        incr anchor_count
+    }
+}
+set anchor [list [expr {$anchor_x / $anchor_count}] [expr {$anchor_y / $anchor_count}]]
+
+# --------------------------------------------------------------------------
+# Patch
+# --------------------------------------------------------------------------
+
+source $::env(PATCH)
+eco_spread $anchor
+eco_connect_pending
+
+set registers {}
+foreach inst $eco_cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+eco_scan $registers
+puts "ECO: [llength $eco_cells] cells added, [llength $registers] of them registers, [llength $eco_removed] removed"
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# --------------------------------------------------------------------------
+# Legal places
+# --------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_stage patch $build/10_patch.rpt
+write_db $stage_output
+write_verilog [file rootname $stage_output].v

@@ -1,0 +1,64 @@
+#!/bin/sh
+# ==========================================================================
+# patch_route.sh
+# Detailed route of the ECO patch, every routed net held in place
+# ==========================================================================
+
+# Usage: sh flow/lib/patch_route.sh INPUT.odb OUTPUT.odb LOG_BASE
+# Each attempt gives every pin its access points, holds every routed net
+# as fixed shapes, routes the nets without wires and gives the held nets
+# their own wires back. Where the router stops on DRT-1231, the nets of
+# the pins that it names lose their wires too and the route runs again
+# from the input. A pin named twice stops the stage.
+
+set -eu
+input=$1
+output=$2
+log_base=$3
+opened=$log_base.opened
+work=$log_base.work
+mkdir -p "$work"
+: > "$opened"
+
+run() {
+    step=$1
+    log=$2
+    shift 2
+    /usr/bin/time -f "%e s elapsed, %M kB" -o "$log.time" "$@" > "$log" 2>&1
+}
+
+attempt=1
+while [ $attempt -le 4 ]; do
+    log=$log_base.$attempt
+    if run access "$log.access.log" env ROUTE_STEP=access STAGE_INPUT="$input" STAGE_OUTPUT="$work/access.odb" \
+            ROUTE_OPEN="$opened" $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl &&
+        run freeze "$log.freeze.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
+            freeze "$work/access.odb" "$work/frozen.odb" "$work/held.txt" &&
+        run route "$log.route.log" env ROUTE_STEP=route STAGE_INPUT="$work/frozen.odb" STAGE_OUTPUT="$work/routed.odb" \
+            $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl &&
+        run thaw "$log.thaw.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
+            thaw "$work/routed.odb" "$output" "$work/held.txt"; then
+        grep -h "^route_freeze\|^ECO" "$log.access.log" "$log.freeze.log" "$log.thaw.log"
+        echo "patch_route: routed in attempt $attempt, $(wc -l < "$opened") pins' nets opened after DRT-1231"
+        exit 0
+    fi
+    pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log".*.log)
+    if [ -z "$pins" ]; then
+        for file in "$log".*.log; do
+            tail -20 "$file"
+        done
+        echo "patch_route: attempt $attempt failed, not on DRT-1231"
+        exit 1
+    fi
+    for pin in $pins; do
+        if grep -qxF "$pin" "$opened"; then
+            echo "patch_route: DRT-1231 again on $pin after its net was opened"
+            exit 1
+        fi
+        echo "$pin" >> "$opened"
+    done
+    echo "patch_route: attempt $attempt stopped on DRT-1231 at $(echo $pins | wc -w) pins"
+    attempt=$((attempt + 1))
+done
+echo "patch_route: no route after $((attempt - 1)) attempts"
+exit 1

@@ -1,0 +1,61 @@
+# ==========================================================================
+# patch_route.tcl
+# Detailed route of the nets that the ECO left without wires
+# ==========================================================================
+
+# ROUTE_STEP access: nets of pins that an earlier attempt could not reach
+# lose their wires, and every pin gets its access points, the new cells'
+# among them. ROUTE_STEP route: global and detailed route of the nets
+# without wires, on a database whose routed nets are held as fixed shapes
+# (route_freeze.py), with the access points of the access step.
+set stage_input  $::env(STAGE_INPUT)
+set stage_output $::env(STAGE_OUTPUT)
+set clock_tree_built 1
+source flow/lib/load.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(ROUTE_THREADS)
+
+if {$::env(ROUTE_STEP) eq "access"} {
+    set channel [open $::env(ROUTE_OPEN)]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+    foreach pin $pins {
+        set name [string map {\\ {}} $pin]
+        set split [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO: no cell for pin $pin"
+        }
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: [$net getName] opened for $pin"
+    }
+
+    set unrouted {}
+    foreach net [$block getNets] {
+        set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {![$net isSpecial] && $pin_count > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    puts "ECO: [llength $unrouted] nets to route, [llength $pins] of them opened after DRT-1231"
+    set channel [open $build/13_patch_route_nets.txt w]
+    puts $channel [join $unrouted \n]
+    close $channel
+
+    pin_access
+    write_db $stage_output
+} else {
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $build/13_patch_route_congestion.rpt
+    detailed_route -no_pin_access -output_drc $build/13_patch_route_drc.rpt -verbose 1
+    write_db $stage_output
+}
