@@ -29,10 +29,38 @@ proc patch_hold_margin {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $::patch_registers $name] >= 0} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $::patch_registers [string map {\\ {}} $name]] >= 0} {
             lappend pins [get_pins $name/CLK]
         }
     }
     set_clock_uncertainty -hold $::patch_hold_ps $pins
     puts "ECO: hold margin of $::patch_hold_ps ps on [llength $pins] registers"
+}
+
+# Base cells are dont_touch for repairs that size, and free for hold
+# repair, which only inserts buffers but cannot put one ahead of a
+# dont_touch cell's pin (RSZ-3009 on the new scan hop into a base flop)
+proc base_dont_touch {value} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setDoNotTouch $value
+        }
+    }
+}
+
+# Base cells whose master the session changed, which must be none
+proc check_base_masters {snapshot} {
+    lassign $snapshot cells nets
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells $name]
+            && [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} {
+            puts "ECO: base cell $name changed to [[$inst getMaster] getName]"
+            incr changed
+        }
+    }
+    if {$changed} {
+        error "ECO: $changed base cells resized"
+    }
 }

@@ -24,7 +24,10 @@ report_mode shift patch_shift_before $build/11_patch_shift_before.rpt
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 patch_hold_margin
+base_dont_touch 0
 repair_timing -hold -hold_margin 0 -max_buffer_percent 10 -max_utilization 80
+base_dont_touch 1
+check_base_masters $snapshot
 
 detailed_placement
 check_placement
