@@ -18,7 +18,7 @@ PATCH_ROUTE_THREADS := 14
 run_json = DESIGN=sad_cluster ECO_NETLIST=$(1) ECO_JSON=$(2) $(YOSYS) -c flow/lib/eco_json.tcl > $(3) 2>&1 \
            || (tail -30 $(3); exit 1)
 
-.PHONY: patch patch-readback-cases
+.PHONY: patch patch-readback-cases patch-xor
 
 # Both netlists as JSON, each cell pin with its direction
 $(PATCH)/base.json: $(call stamp,$(BASE_CLUSTER)/9_eco.v flow/lib/eco_json.tcl flow/sad_cluster/setup.tcl $(SLICE_VIEWS))
@@ -70,3 +70,8 @@ patch: $(PATCH)/14_patch.odb $(PATCH)/14_patch_shift.rpt
 patch-readback-cases:
 	@mkdir -p $(PATCH)/readback_cases
 	sh tests/cases/readback_duplicate.sh $(PATCH)/14_patch.v $(PATCH)/readback_cases
+
+# Where the patched layout differs from the base's, layer by layer. The
+# patch must change the layout, so an identical one fails.
+patch-xor: $(CLUSTER_LAYOUT).gds $(BASE_OUTPUTS)
+	$(PYTHON_EXE) scripts/gds_xor.py $(BASE_CLUSTER)/9_eco.gds $(CLUSTER_LAYOUT).gds $(PATCH)/14_patch_xor.txt --expect-diff

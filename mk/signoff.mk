@@ -39,6 +39,7 @@ check-bumps: $(BUMP_INPUTS)
 SIGNOFF_STEPS := \
 	base-compare \
 	check-slice-base \
+	patch-xor \
 	signoff-slice \
 	check-bumps \
 	signoff-cluster \
