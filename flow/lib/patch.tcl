@@ -8,6 +8,7 @@ set stage_output build/$::env(DESIGN)/10_patch.odb
 set clock_tree_built 1
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/eco_edits.tcl
 source flow/lib/patch_procs.tcl
 set block [ord::get_db_block]
 
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: [llength $base_cells] base cells locked"
+set snapshot [layout_snapshot]
 
 # The readout's registers anchor new cells with no placed neighbour
 set anchor_x 0
@@ -67,6 +69,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Nets whose pins changed lose their wires, every other net keeps its own
+unroute_changed $snapshot
 
 report_stage patch $build/10_patch.rpt
 write_db $stage_output
