@@ -11,26 +11,23 @@ proc patch_parasitics {} {
     read_layout_parasitics $::env(BASE_SPEF)
 }
 
-# Registers that the patch added or rewired, from its report
-set patch_registers {}
-set channel [open $build/10_patch_eco.txt]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^(added|changed) +(\S+)$} $line -> kind name]} {
-        lappend patch_registers $name
-    }
-}
-close $channel
-
-# Hold of the registers that the patch added or rewired, to a margin that
-# covers their new routes. Every base endpoint is repaired only where it
-# misses, so that the base keeps its layout.
+# Hold of the registers whose data or scan input the patch changed (the
+# nets still without wires), to a margin that covers their new routes.
+# Every other endpoint is repaired only where it misses, so that the base
+# keeps its layout.
 set patch_hold_ps 10
 proc patch_hold_margin {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $::patch_registers [string map {\\ {}} $name]] >= 0} {
-            lappend pins [get_pins $name/CLK]
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pin {D SI} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+                lappend pins [get_pins [$inst getName]/CLK]
+                break
+            }
         }
     }
     set_clock_uncertainty -hold $::patch_hold_ps $pins
