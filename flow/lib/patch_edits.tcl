@@ -3,9 +3,10 @@
 # Parasitics and margins of the ECO patch sessions
 # ==========================================================================
 
-# Base nets from the base's extraction, every net the patch changed or
-# added from placement estimates. The SPEF names pins that changed nets no
-# longer have, and the reader warns once for each.
+# Nets from the base's extraction, new nets from placement estimates. A
+# base net whose pins the patch changed keeps its base extraction, which
+# lacks its new pins (the reader warns for the pins that it no longer
+# has), until the final stage extracts it.
 proc patch_parasitics {} {
     suppress_message STA 1651
     read_layout_parasitics $::env(BASE_SPEF)
