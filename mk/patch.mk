@@ -50,7 +50,7 @@ $(PATCH)/12_patch_func.odb: $(call stamp,$(PATCH)/11_patch_shift.odb flow/lib/pa
 # Detailed route of the nets without wires, every other wire kept
 $(PATCH)/13_patch_route.odb: $(call stamp,$(PATCH)/12_patch_func.odb flow/lib/patch_route.tcl flow/lib/patch_route.sh \
 		flow/lib/route_freeze.py $(PATCH_SCRIPTS))
-	ROUTE_THREADS=$(PATCH_ROUTE_THREADS) OPENROAD="$(OPENROAD)" THREADS=$(THREADS) \
+	DESIGN=sad_cluster ROUTE_THREADS=$(PATCH_ROUTE_THREADS) OPENROAD="$(OPENROAD)" THREADS=$(THREADS) \
 	    sh flow/lib/patch_route.sh $(PATCH)/12_patch_func.odb $(PATCH)/13_patch_route.odb $(PATCH)/13_patch_route
 
 # Fill, database, netlist and extraction, then the netlist read back
