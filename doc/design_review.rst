@@ -121,3 +121,48 @@ DR-19  In ``shift`` the divider's flop,    medium    The flop's scan enable is  
        ``scan_en``, 352 ps from the                  only its next-state logic goes
        registers' mean (run r18).                    untested (section 8.3).
 =====  ==================================  ========  ======================================  ========================
+
+2 Release 1.1 plan
+==================
+
+The plan of release 1.1, the throttle release level made as a functional
+ECO on release 1.0's cluster, was reviewed in the same way. The following
+table lists its findings. Run r41 is release 1.1's release run.
+
+=====  ==================================  ========  ======================================  ========================
+ID     Failing case                        Severity  Fix, or reason for none                 Covered by
+=====  ==================================  ========  ======================================  ========================
+ECO-1  With the 1.1 RTL in place and the   high      make builds the base from release       run r41 from a clean
+       base only in a build of the 1.0               1.0's last commit, taken from the       checkout (base, then
+       commit, a clean make signoff                  repository's history into a build       patch), and
+       places and routes the 1.1 RTL from            folder of its own, and then the         ``check-slice-base``:
+       the start and the frozen start                patch. The address constant of 0x305    every slice source and
+       file is missing. A constant in                is defined in the readout, so no        the slice's netlist,
+       ``sad_pkg`` changes a slice source.           slice source changes.                   DEF and SPEF are 1.0's
+ECO-2  A full reroute moved the spine      high      Only nets whose pins changed lose       ``frozen`` (nets
+       wires by about 10 ps (r36, r37),              their wires. Every other routed net     rerouted), flat timing
+       more than the slice budgets'                  is held as fixed shapes while the       of the patched cluster
+       margins in r40.                               router runs, so it routes only the
+                                                     nets without wires. Nets of pins that
+                                                     stop the router on DRT-1231 would be
+                                                     opened too and counted.
+ECO-3  A rebuilt GDS never hashes equal,   medium    The netlists, DEF and SPEF (without     ``base-compare`` in run
+       and the cluster's repair once gave            ``*DATE``) are compared by SHA-256      r41, all six digests
+       a different database on the same              with release 1.0's digests, committed   equal
+       inputs (r34, r37).                            in ``runs/``, and a GDS by XOR. A
+                                                     rebuild that differs would be signed
+                                                     off under the 1.0 configuration and
+                                                     taken as the base.
+ECO-4  Trip 800, release 700, slice 2 at   high      A held bit per slice is set only by a   bench test ``release``
+       750: one missed reading sets                  reading at or above the trip level and
+       ``over`` and every later reading of           cleared by one below the release
+       750 keeps it, so ``throttle`` stays           level. A missed reading keeps it, and
+       on although no reading reached the            ``over`` is a missed reading or the
+       trip level.                                   held bit (section 7.3).
+ECO-5  Two Yosys runs number cells and     high      Only registers keep the new             read-back at the end of
+       wires from the same counter, so a             synthesis's names, every other cell     the patch and final
+       copied name can exist in the base,            and net takes the prefix ``eco11_``,    ECO stages, and its
+       and a netlist with a cell and a net           the patch script stops on a name that   case with a duplicated
+       of one name can no longer be read             the base has, and the stage reads its   name
+       (r39).                                        netlist back into Yosys.
+=====  ==================================  ========  ======================================  ========================

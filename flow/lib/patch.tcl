@@ -47,6 +47,7 @@ set anchor [list [expr {$anchor_x / $anchor_count}] [expr {$anchor_y / $anchor_c
 source $::env(PATCH)
 eco_spread $anchor
 eco_connect_pending
+eco_remove_dead
 
 set registers {}
 foreach inst $eco_cells {
@@ -55,6 +56,7 @@ foreach inst $eco_cells {
     }
 }
 eco_scan $registers
+eco_check_inputs
 puts "ECO: [llength $eco_cells] cells added, [llength $registers] of them registers, [llength $eco_removed] removed"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

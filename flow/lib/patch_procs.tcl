@@ -11,6 +11,7 @@
 set eco_cells    {}
 set eco_pending  {}
 set eco_removed  {}
+set eco_dead     {}
 set eco_tie_count 0
 
 # The database keeps brackets inside a name escaped, as its Verilog reader
@@ -112,22 +113,47 @@ proc eco_tie {cell pin value} {
     lappend ::eco_pending [list tie $cell $pin $value]
 }
 
-# A removed cell's output nets go with it when nothing else is on them
+# Base cells that the new cones leave without loads. They go once every
+# connection is made, since a new gate may take its input from one of them
+# instead, and each goes only while none of its outputs has a load.
 proc eco_remove {cell} {
-    set inst [eco_inst $cell]
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend outputs [$iterm getNet]
+    lappend ::eco_dead $cell
+}
+
+proc eco_remove_dead {} {
+    set left $::eco_dead
+    set removed 1
+    while {$removed} {
+        set removed 0
+        set kept {}
+        foreach cell $left {
+            set inst [eco_inst $cell]
+            set loaded 0
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                lappend outputs $net
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    set loaded 1
+                }
+            }
+            if {$loaded} {
+                lappend kept $cell
+                continue
+            }
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                odb::dbNet_destroy $net
+            }
+            lappend ::eco_removed $cell
+            set removed 1
         }
+        set left $kept
     }
-    lappend ::eco_removed $cell
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
-    }
+    puts "ECO: [llength $::eco_removed] base cells removed, [llength $left] kept since new gates read them"
 }
 
 # --------------------------------------------------------------------------
@@ -392,4 +418,37 @@ proc eco_scan {registers} {
     }
     $next_input disconnect
     $next_input connect $previous
+}
+
+# Every input of a new cell is on a net with a driver
+proc eco_check_inputs {} {
+    set open 0
+    foreach inst $::eco_cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driven 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driven 1
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} {
+                        set driven 1
+                    }
+                }
+            }
+            if {!$driven} {
+                puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "ECO: $open inputs of new cells have no driver"
+    }
 }

@@ -21,22 +21,21 @@ mkdir -p "$work"
 : > "$opened"
 
 run() {
-    step=$1
-    log=$2
-    shift 2
-    /usr/bin/time -f "%e s elapsed, %M kB" -o "$log.time" "$@" > "$log" 2>&1
+    run_log=$1
+    shift
+    /usr/bin/time -f "%e s elapsed, %M kB" -o "$run_log.time" "$@" > "$run_log" 2>&1
 }
 
 attempt=1
 while [ $attempt -le 4 ]; do
     log=$log_base.$attempt
-    if run access "$log.access.log" env ROUTE_STEP=access STAGE_INPUT="$input" STAGE_OUTPUT="$work/access.odb" \
+    if run "$log.access.log" env ROUTE_STEP=access STAGE_INPUT="$input" STAGE_OUTPUT="$work/access.odb" \
             ROUTE_OPEN="$opened" $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl &&
-        run freeze "$log.freeze.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
+        run "$log.freeze.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
             freeze "$work/access.odb" "$work/frozen.odb" "$work/held.txt" &&
-        run route "$log.route.log" env ROUTE_STEP=route STAGE_INPUT="$work/frozen.odb" STAGE_OUTPUT="$work/routed.odb" \
+        run "$log.route.log" env ROUTE_STEP=route STAGE_INPUT="$work/frozen.odb" STAGE_OUTPUT="$work/routed.odb" \
             $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl &&
-        run thaw "$log.thaw.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
+        run "$log.thaw.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
             thaw "$work/routed.odb" "$output" "$work/held.txt"; then
         grep -h "^route_freeze\|^ECO" "$log.access.log" "$log.freeze.log" "$log.thaw.log"
         echo "patch_route: routed in attempt $attempt, $(wc -l < "$opened") pins' nets opened after DRT-1231"
