@@ -9,16 +9,20 @@
 # as fixed shapes, routes the nets without wires and gives the held nets
 # their own wires back. Where the router stops on DRT-1231, the nets of
 # the pins that it names lose their wires too and the route runs again
-# from the input. A pin named twice stops the stage.
+# from the input, and so do held nets in a violation that the route left.
+# A pin or net named twice stops the stage.
 
 set -eu
 input=$1
 output=$2
 log_base=$3
 opened=$log_base.opened
+opened_nets=$log_base.opened_nets
 work=$log_base.work
+drc=$(dirname "$log_base")/13_patch_route_drc.rpt
 mkdir -p "$work"
 : > "$opened"
+: > "$opened_nets"
 
 run() {
     run_log=$1
@@ -30,7 +34,7 @@ attempt=1
 while [ $attempt -le 4 ]; do
     log=$log_base.$attempt
     if run "$log.access.log" env ROUTE_STEP=access STAGE_INPUT="$input" STAGE_OUTPUT="$work/access.odb" \
-            ROUTE_OPEN="$opened" $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl &&
+            ROUTE_OPEN="$opened" ROUTE_OPEN_NETS="$opened_nets" $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl &&
         run "$log.freeze.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
             freeze "$work/access.odb" "$work/frozen.odb" "$work/held.txt" &&
         run "$log.route.log" env ROUTE_STEP=route STAGE_INPUT="$work/frozen.odb" STAGE_OUTPUT="$work/routed.odb" \
@@ -38,8 +42,29 @@ while [ $attempt -le 4 ]; do
         run "$log.thaw.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
             thaw "$work/routed.odb" "$output" "$work/held.txt"; then
         grep -h "^route_freeze\|^ECO" "$log.access.log" "$log.freeze.log" "$log.thaw.log"
-        echo "patch_route: routed in attempt $attempt, $(wc -l < "$opened") pins' nets opened after DRT-1231"
-        exit 0
+        violations=$(grep -c "^violation type" "$drc" || true)
+        if [ "$violations" -eq 0 ]; then
+            echo "patch_route: routed in attempt $attempt, $(wc -l < "$opened") pins' nets opened after DRT-1231," \
+                "$(wc -l < "$opened_nets") held nets after violations"
+            exit 0
+        fi
+        cut -d ' ' -f 1 "$work/held.txt" > "$work/held_names.txt"
+        nets=$(sed -n 's/^[[:space:]]*srcs: //p' "$drc" | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
+            | grep -xF -f "$work/held_names.txt" || true)
+        if [ -z "$nets" ]; then
+            echo "patch_route: $violations violations left, none with a held net"
+            exit 1
+        fi
+        for net in $nets; do
+            if grep -qxF "$net" "$opened_nets"; then
+                echo "patch_route: violation again on held net $net after it was opened"
+                exit 1
+            fi
+            echo "$net" >> "$opened_nets"
+        done
+        echo "patch_route: attempt $attempt left $violations violations with $(echo $nets | wc -w) held nets"
+        attempt=$((attempt + 1))
+        continue
     fi
     pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log".*.log)
     if [ -z "$pins" ]; then

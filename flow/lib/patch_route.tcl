@@ -37,6 +37,21 @@ if {$::env(ROUTE_STEP) eq "access"} {
         puts "ECO: [$net getName] opened for $pin"
     }
 
+    # Held nets that an earlier attempt's new wires shorted or crowded
+    set channel [open $::env(ROUTE_OPEN_NETS)]
+    set nets [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: $name opened after a violation with a new wire"
+    }
+
     set unrouted {}
     foreach net [$block getNets] {
         set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -44,7 +59,7 @@ if {$::env(ROUTE_STEP) eq "access"} {
             lappend unrouted [$net getName]
         }
     }
-    puts "ECO: [llength $unrouted] nets to route, [llength $pins] of them opened after DRT-1231"
+    puts "ECO: [llength $unrouted] nets to route, [llength $pins] pins' nets opened after DRT-1231, [llength $nets] held nets after violations"
     set channel [open $build/13_patch_route_nets.txt w]
     puts $channel [join $unrouted \n]
     close $channel
