@@ -69,6 +69,7 @@
    "+test=xc_saturate",
    "+test=tracker_full",
    "+test=sensor",
+   "+test=release",
    "+test=reset",
    "+test=reset_skew",
    "+test=backpressure",

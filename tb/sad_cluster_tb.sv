@@ -1444,7 +1444,8 @@ module sad_cluster_tb;
   localparam int CLK_SNS_RATIO  = 8;
   localparam int SHORT_PERIOD   = 18;
 
-  longint last_packet_cycle;
+  longint   last_packet_cycle;
+  bit [3:0] last_over;
 
   // ------------------------------------------------------------------------
   // Sensor clock phase at the pins
@@ -1525,25 +1526,32 @@ module sad_cluster_tb;
     end
   endfunction
 
-  // One measurement: contents, then throttle a few cycles later
-  task automatic expect_packet(string phase, bit [3:0] fresh, int interval_low, int interval_high);
-    bit [REQ_W-1:0] flit;
+  // Packet contents against the model, which takes the measurement's end
+  function automatic void check_contents(string phase, bit [REQ_W-1:0] flit, bit [3:0] fresh);
     bit [REQ_W-1:0] want;
     bit [REQ_W-1:0] mask;
     bit [CODE_W-1:0] code [4];
-    bit [3:0] over;
+    bit [3:0] hot_before;
+    expected_codes(code);
+    hot_before = config_model.hot;
+    last_over = config_model.measurement_end(code, fresh);
+    want = telemetry_flit(code, fresh, last_over, flit[55:48]);
+    mask = telemetry_mask(fresh);
+    if ((flit & mask) != (want & mask)) begin
+      fail($sformatf("%s: telemetry %014h, expected %014h (codes %0d %0d %0d %0d fresh %b held %b over %b)",
+                     phase, flit[55:0], want[55:0], code[0], code[1], code[2], code[3], fresh, hot_before,
+                     last_over));
+    end
+  endfunction
+
+  // One measurement: contents, then throttle a few cycles later
+  task automatic expect_packet(string phase, bit [3:0] fresh, int interval_low, int interval_high);
+    bit [REQ_W-1:0] flit;
     longint seen_at;
     int limit;
     limit = (interval_high > 0) ? interval_high + 40 : 4 * CLK_SNS_RATIO * (SENSOR_PERIOD + SENSOR_TIMEOUT) + 200;
     wait_packet(limit, flit, seen_at);
-    expected_codes(code);
-    over = over_bits(code, fresh, config_model.trip);
-    want = telemetry_flit(code, fresh, over, flit[55:48]);
-    mask = telemetry_mask(fresh);
-    if ((flit & mask) != (want & mask)) begin
-      fail($sformatf("%s: telemetry %014h, expected %014h (codes %0d %0d %0d %0d fresh %b over %b)",
-                     phase, flit[55:0], want[55:0], code[0], code[1], code[2], code[3], fresh, over));
-    end
+    check_contents(phase, flit, fresh);
     if (interval_high > 0 && (seen_at - last_packet_cycle < interval_low ||
                               seen_at - last_packet_cycle > interval_high)) begin
       fail($sformatf("%s: telemetry %0d cycles after the previous one, expected %0d to %0d", phase,
@@ -1551,8 +1559,8 @@ module sad_cluster_tb;
     end
     last_packet_cycle = seen_at;
     tick(8);
-    if (throttle !== |over) begin
-      fail($sformatf("%s: throttle %b after a measurement with over %b", phase, throttle, over));
+    if (throttle !== |last_over) begin
+      fail($sformatf("%s: throttle %b after a measurement with over %b", phase, throttle, last_over));
     end
   endtask
 
@@ -1735,6 +1743,400 @@ module sad_cluster_tb;
     end
     push_write(CFG_CONTROL, 64'd0);
     wait_config();
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Throttle release level
+  // ------------------------------------------------------------------------
+
+  localparam int RELEASE_PERIOD  = 32;
+  localparam int RELEASE_TIMEOUT = 24;
+  localparam int RELEASE_SPACING = RELEASE_PERIOD * CLK_SNS_RATIO;
+
+  // Level writes reach the XC response pins this many cycles before the
+  // packet that is due, a range that holds the end of the measurement
+  localparam int SWEEP_FIRST = 3;
+  localparam int SWEEP_LAST  = 9;
+
+  bit spacing_known;
+
+  task automatic wait_cycle(longint target);
+    @(negedge clk);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic void set_codes(int unsigned code0, int unsigned code1, int unsigned code2,
+                                    int unsigned code3, bit [3:0] dead);
+    sad_sensor_env_pkg::temperature_code[0] = code0;
+    sad_sensor_env_pkg::temperature_code[1] = code1;
+    sad_sensor_env_pkg::temperature_code[2] = code2;
+    sad_sensor_env_pkg::temperature_code[3] = code3;
+    for (int k = 0; k < 4; k++) begin
+      sad_sensor_env_pkg::sensor_dead[k] = dead[k];
+    end
+  endfunction
+
+  function automatic void expect_over(string phase, bit [3:0] want);
+    if (last_over != want) begin
+      fail($sformatf("%s: model gives over %b, the case is written for %b", phase, last_over, want));
+    end
+  endfunction
+
+  // One measurement with these codes at trim 0x80. A dead sensor ends the
+  // measurement at the timeout, so the spacing is checked only between two
+  // measurements that read every slice.
+  task automatic release_step(string phase, int unsigned code0, int unsigned code1, int unsigned code2,
+                              int unsigned code3, bit [3:0] dead, bit [3:0] want);
+    bit exact;
+    set_codes(code0, code1, code2, code3, dead);
+    exact = spacing_known && dead == 4'b0000;
+    expect_packet(phase, ~dead, exact ? RELEASE_SPACING : 0, exact ? RELEASE_SPACING : 0);
+    spacing_known = (dead == 4'b0000);
+    expect_over(phase, want);
+  endtask
+
+  // Telemetry off: the measurement ends where its packet would have been
+  // seen, and throttle changes only then
+  task automatic silent_step(string phase, int unsigned code0, int unsigned code1, int unsigned code2,
+                             int unsigned code3, bit [3:0] want);
+    bit [CODE_W-1:0] code [4];
+    set_codes(code0, code1, code2, code3, 4'b0000);
+    wait_cycle(last_packet_cycle + RELEASE_SPACING - 16);
+    if (throttle !== |last_over) begin
+      fail($sformatf("%s: throttle %b before the measurement ended, expected %b", phase, throttle, |last_over));
+    end
+    wait_cycle(last_packet_cycle + RELEASE_SPACING);
+    last_packet_cycle += RELEASE_SPACING;
+    expected_codes(code);
+    last_over = config_model.measurement_end(code, 4'b1111);
+    tick(8);
+    if (telemetry_flits.size() != 0) begin
+      fail($sformatf("%s: %0d telemetry packets while telemetry is off", phase, telemetry_flits.size()));
+      telemetry_flits.delete();
+      telemetry_cycles.delete();
+    end
+    if (throttle !== |last_over) begin
+      fail($sformatf("%s: throttle %b after a measurement with over %b", phase, throttle, last_over));
+    end
+    expect_over(phase, want);
+  endtask
+
+  // A level written near the end of a measurement applies to it or only
+  // from the next one. took_new says which, from the packet.
+  task automatic expect_either(string phase, bit [9:0] old_trip, bit [9:0] old_release, output bit took_new);
+    bit [REQ_W-1:0] flit;
+    bit [REQ_W-1:0] want_old;
+    bit [REQ_W-1:0] want_new;
+    bit [CODE_W-1:0] code [4];
+    bit [3:0] hot_old;
+    bit [3:0] hot_new;
+    bit [3:0] over_old;
+    bit [3:0] over_new;
+    longint seen_at;
+    wait_packet(RELEASE_SPACING + 40, flit, seen_at);
+    expected_codes(code);
+    hot_old  = config_model.hot;
+    hot_new  = config_model.hot;
+    over_old = over_bits(code, 4'b1111, old_trip, old_release, hot_old);
+    over_new = over_bits(code, 4'b1111, config_model.trip, config_model.release_level, hot_new);
+    want_old = telemetry_flit(code, 4'b1111, over_old, flit[55:48]);
+    want_new = telemetry_flit(code, 4'b1111, over_new, flit[55:48]);
+    took_new = (flit == want_new);
+    if (over_old == over_new) begin
+      fail($sformatf("bench: %s gives over %b with either level", phase, over_old));
+    end else if (flit != want_old && flit != want_new) begin
+      fail($sformatf("%s: telemetry %014h, expected %014h (old level) or %014h (new level)", phase,
+                     flit[55:0], want_old[55:0], want_new[55:0]));
+    end
+    if (seen_at - last_packet_cycle != RELEASE_SPACING) begin
+      fail($sformatf("%s: telemetry %0d cycles after the previous one, expected %0d", phase,
+                     seen_at - last_packet_cycle, RELEASE_SPACING));
+    end
+    last_packet_cycle = seen_at;
+    config_model.hot = took_new ? hot_new : hot_old;
+    last_over = took_new ? over_new : over_old;
+    tick(8);
+    if (throttle !== |last_over) begin
+      fail($sformatf("%s: throttle %b after a measurement with over %b", phase, throttle, last_over));
+    end
+  endtask
+
+  // Packets of a readout enabled at a fixed clk_sns phase, as cycles from
+  // the enabling write and their fresh bits
+  task automatic record_period(int period_value, output longint offsets [4], output bit [3:0] fresh [4]);
+    bit [REQ_W-1:0] flit;
+    longint seen_at;
+    longint start;
+    push_write(CFG_CONTROL, 64'd2);
+    wait_config();
+    tick(2 * RELEASE_SPACING);
+    if (telemetry_flits.size() != 0) begin
+      fail($sformatf("period %0d: %0d telemetry packets while the readout is disabled", period_value,
+                     telemetry_flits.size()));
+    end
+    wait_cycle(cycle + 1);
+    while ((cycle - first_credit_cycle + CREDIT_FIRST) % CLK_SNS_RATIO != 0) begin
+      @(negedge clk);
+    end
+    start = cycle;
+    push_write(CFG_PERIOD, 64'(period_value));
+    push_write(CFG_CONTROL, 64'd3);
+    for (int n = 0; n < 4; n++) begin
+      wait_packet(2 * RELEASE_SPACING, flit, seen_at);
+      fresh[n]   = flit[43:40];
+      offsets[n] = seen_at - start;
+      check_contents($sformatf("period %0d, packet %0d", period_value, n), flit, fresh[n]);
+      last_packet_cycle = seen_at;
+    end
+
+    // A measurement that has started when the readout is disabled is still
+    // reported
+    push_write(CFG_CONTROL, 64'd2);
+    wait_config();
+    tick(RELEASE_SPACING);
+    while (telemetry_flits.size() != 0) begin
+      flit = telemetry_flits.pop_front();
+      last_packet_cycle = telemetry_cycles.pop_front();
+      check_contents($sformatf("period %0d, after disable", period_value), flit, flit[43:40]);
+    end
+    if (throttle !== |last_over) begin
+      fail($sformatf("period %0d: throttle %b after a measurement with over %b", period_value, throttle,
+                     last_over));
+    end
+  endtask
+
+  task automatic run_release();
+    bit [REQ_W-1:0] flit;
+    longint seen_at;
+    bit release_new [SWEEP_LAST + 1];
+    bit trip_new [SWEEP_LAST + 1];
+    int boundary;
+    longint offsets [2][4];
+    bit [3:0] fresh [2][4];
+    int sequence_before;
+
+    watchdog_cycles = 30000;
+    sad_sensor_env_pkg::conversion_ns = 100;
+    set_codes(300, 300, 300, 300, 4'b0000);
+    setup();
+
+    telemetry_gap_allowed = 1'b0;
+    push_write(CFG_PERIOD, 64'(RELEASE_PERIOD));
+    push_write(CFG_TIMEOUT, 64'(RELEASE_TIMEOUT));
+    wait_packet(4 * RELEASE_SPACING, flit, seen_at);
+    check_contents("first measurement", flit, 4'b1111);
+    last_packet_cycle = seen_at;
+    spacing_known = 1'b1;
+
+    // Both levels at their reset value of 1023
+    release_step("reset levels",         1023,  300, 300,  300, 4'b0000, 4'b0001);
+    release_step("reset levels",         1022, 1023, 300,  300, 4'b0000, 4'b0010);
+    release_step("reset levels",          300, 1022, 300,  300, 4'b0000, 4'b0000);
+    push_write(CFG_TRIP, 64'd800);
+    push_write(CFG_RELEASE, 64'd700);
+
+    // Rise to trip, dwell between the levels, fall below release, with
+    // every slice on its own schedule (trip 800, release 700)
+    release_step("below both",            690,  690, 300,  300, 4'b0000, 4'b0000);
+    release_step("one below trip",        799,  800, 300,  300, 4'b0000, 4'b0010);
+    release_step("at trip",               800,  750, 799,  300, 4'b0000, 4'b0011);
+    release_step("dwell",                 750,  700, 800, 1023, 4'b0000, 4'b1111);
+    release_step("at release",            700,  699, 750,  750, 4'b0000, 4'b1101);
+    release_step("one below release",     699,  750, 699,  700, 4'b0000, 4'b1000);
+    release_step("between, not held",     750,  750, 750,    0, 4'b0000, 4'b0000);
+
+    // Release 323 is the complement of 700, so every bit of the release
+    // level is read at 0 and at 1 with a code on the level
+    push_write(CFG_TRIP, 64'd400);
+    push_write(CFG_RELEASE, 64'd323);
+    release_step("complement levels",     400,  300, 300,  300, 4'b0000, 4'b0001);
+    release_step("complement levels",     323,  400, 300,  300, 4'b0000, 4'b0011);
+    release_step("complement levels",     322,  323, 300,  300, 4'b0000, 4'b0010);
+    release_step("complement levels",     300,  322, 300,  300, 4'b0000, 4'b0000);
+    push_write(CFG_TRIP, 64'd800);
+    push_write(CFG_RELEASE, 64'd700);
+
+    // Levels written between two measurements act only at the next end,
+    // although the codes of the last one are still held
+    release_step("held",                  800,  300, 300,  300, 4'b0000, 4'b0001);
+    release_step("held",                  750,  750, 300,  300, 4'b0000, 4'b0001);
+    push_write(CFG_RELEASE, 64'd760);
+    release_step("release raised",        765,  765, 300,  300, 4'b0000, 4'b0001);
+    push_write(CFG_RELEASE, 64'd700);
+    push_write(CFG_TRIP, 64'd760);
+    release_step("trip lowered",          730,  730, 300,  300, 4'b0000, 4'b0001);
+    push_write(CFG_TRIP, 64'd800);
+    release_step("cleared",               699,  300, 300,  300, 4'b0000, 4'b0000);
+
+    // Release above trip acts as the trip level, and a code at or above
+    // trip sets the bit although it is below release
+    push_write(CFG_TRIP, 64'd600);
+    push_write(CFG_RELEASE, 64'd900);
+    release_step("release above trip",    650,  599, 600,  899, 4'b0000, 4'b1101);
+    release_step("release above trip",    599,  900, 899,  601, 4'b0000, 4'b1110);
+    release_step("release above trip",    300,  599,   0, 1023, 4'b0000, 4'b1000);
+
+    // Release equal to trip
+    push_write(CFG_TRIP, 64'd700);
+    push_write(CFG_RELEASE, 64'd700);
+    release_step("release equal to trip", 700,  699, 300,  699, 4'b0000, 4'b0001);
+    release_step("release equal to trip", 699,  700, 1023, 300, 4'b0000, 4'b0110);
+
+    // Timeouts: slice 1 held and slice 3 not held. A missed reading is over
+    // for that measurement alone and keeps the held bit.
+    push_write(CFG_TRIP, 64'd800);
+    push_write(CFG_RELEASE, 64'd700);
+    release_step("before timeouts",       300,  750, 699,  750, 4'b0000, 4'b0010);
+    release_step("timeouts",              300,  750, 750,  750, 4'b1010, 4'b1010);
+    release_step("after timeouts",        300,  750, 750,  750, 4'b0000, 4'b0010);
+    release_step("after timeouts",        300,  699, 750,  750, 4'b0000, 4'b0000);
+
+    // One missed reading, then readings between the levels: throttle falls
+    release_step("missed reading",        300,  300, 750,  300, 4'b0100, 4'b0100);
+    release_step("between after a miss",  300,  300, 750,  300, 4'b0000, 4'b0000);
+    if (throttle !== 1'b0) begin
+      fail("throttle held after one missed reading and a reading between the levels");
+    end
+    release_step("between after a miss",  300,  300, 750,  300, 4'b0000, 4'b0000);
+
+    // Trip level 0: a missed reading still leaves its held bit clear
+    push_write(CFG_TRIP, 64'd0);
+    release_step("trip 0",                300,  300, 300,  300, 4'b0100, 4'b1111);
+    push_write(CFG_TRIP, 64'd800);
+    release_step("trip 0, after",         300,  300, 750,  300, 4'b0000, 4'b0000);
+
+    // Readout disabled: held bit and throttle keep their values
+    release_step("held before disable",   800,  300, 300,  300, 4'b0000, 4'b0001);
+    push_write(CFG_CONTROL, 64'd0);
+    set_codes(750, 300, 300, 300, 4'b0000);
+    hold_throttle("readout disabled", 1'b1, 3 * RELEASE_SPACING);
+    if (telemetry_flits.size() != 0) begin
+      fail($sformatf("%0d telemetry packets while the readout is disabled", telemetry_flits.size()));
+    end
+    push_write(CFG_CONTROL, 64'd3);
+    spacing_known = 1'b0;
+    release_step("enabled again",         750,  300, 300,  300, 4'b0000, 4'b0001);
+    release_step("enabled again",         699,  300, 300,  300, 4'b0000, 4'b0000);
+
+    // Telemetry off: throttle still follows the held bit, and the sequence
+    // counts the silent measurements
+    push_write(CFG_CONTROL, 64'd1);
+    sequence_before = telemetry_expected_sequence;
+    silent_step("telemetry off",          300,  300, 300,  800, 4'b1000);
+    silent_step("telemetry off",          300,  300, 300,  750, 4'b1000);
+    silent_step("telemetry off",          300,  300, 300,  700, 4'b1000);
+    silent_step("telemetry off",          300,  300, 300,  699, 4'b0000);
+    silent_step("telemetry off",          300,  300, 300,  810, 4'b1000);
+    push_write(CFG_CONTROL, 64'd3);
+    telemetry_gap_allowed = 1'b1;
+    release_step("telemetry on",          300,  300, 300,  750, 4'b0000, 4'b1000);
+    telemetry_gap_allowed = 1'b0;
+    if (8'(telemetry_expected_sequence - sequence_before) != 8'd6) begin
+      fail($sformatf("telemetry sequence moved by %0d over five silent measurements and one packet",
+                     8'(telemetry_expected_sequence - sequence_before)));
+    end
+    release_step("telemetry on",          300,  300, 300,  699, 4'b0000, 4'b0000);
+
+    // Level writes around the end of a measurement, slice 0 at 750. The
+    // release write and the trip write that reach the pins at the same
+    // offset take effect at the same measurement, and the one done in the
+    // cycle in which it ends applies only to the next.
+    push_write(CFG_TRIP, 64'd700);
+    release_step("sweep set-up",          750,  300, 300,  300, 4'b0000, 4'b0001);
+    push_write(CFG_TRIP, 64'd800);
+    push_write(CFG_RELEASE, 64'd700);
+    release_step("sweep set-up",          750,  300, 300,  300, 4'b0000, 4'b0001);
+    for (int offset = SWEEP_LAST; offset >= SWEEP_FIRST; offset--) begin
+      wait_cycle(last_packet_cycle + RELEASE_SPACING - offset);
+      push_write(CFG_RELEASE, 64'd1023);
+      expect_either($sformatf("release write %0d cycles before the packet", offset), 10'd800, 10'd700,
+                    release_new[offset]);
+      wait_cycle(last_packet_cycle + RELEASE_SPACING - offset);
+      push_write(CFG_TRIP, 64'd700);
+      expect_either($sformatf("trip write %0d cycles before the packet", offset), 10'd800, 10'd1023,
+                    trip_new[offset]);
+      release_step("sweep, held again",   750,  300, 300,  300, 4'b0000, 4'b0001);
+      push_write(CFG_TRIP, 64'd800);
+      push_write(CFG_RELEASE, 64'd700);
+    end
+    boundary = -1;
+    for (int offset = SWEEP_LAST; offset >= SWEEP_FIRST; offset--) begin
+      if (release_new[offset] != trip_new[offset]) begin
+        fail($sformatf("write %0d cycles before the packet: release level %s, trip level %s", offset,
+                       release_new[offset] ? "new" : "old", trip_new[offset] ? "new" : "old"));
+      end
+      if (offset < SWEEP_LAST && release_new[offset] && !release_new[offset + 1]) begin
+        fail($sformatf("release write %0d cycles before the packet takes effect, one cycle earlier does not",
+                       offset));
+      end
+      if (boundary < 0 && !release_new[offset]) begin
+        boundary = offset;
+      end
+    end
+    if (!release_new[SWEEP_LAST] || release_new[SWEEP_FIRST]) begin
+      fail($sformatf("writes %0d to %0d cycles before the packet do not bracket the end of a measurement",
+                     SWEEP_LAST, SWEEP_FIRST));
+    end
+    $display("cycle %0d: level writes %0d or fewer cycles before the packet apply from the next measurement",
+             cycle, boundary);
+
+    // Period 0 acts as 1
+    push_write(CFG_RELEASE, 64'd1023);
+    push_write(CFG_TRIP, 64'd1023);
+    set_codes(300, 300, 300, 300, 4'b0000);
+    record_period(1, offsets[0], fresh[0]);
+    record_period(0, offsets[1], fresh[1]);
+    for (int n = 0; n < 4; n++) begin
+      if (offsets[0][n] != offsets[1][n] || fresh[0][n] != fresh[1][n]) begin
+        fail($sformatf("period 0, packet %0d: %0d cycles after enable, fresh %b; period 1: %0d cycles, fresh %b",
+                       n, offsets[1][n], fresh[1][n], offsets[0][n], fresh[0][n]));
+      end
+    end
+    push_write(CFG_PERIOD, 64'(RELEASE_PERIOD));
+    push_write(CFG_TRIP, 64'd800);
+    push_write(CFG_RELEASE, 64'd700);
+    push_write(CFG_CONTROL, 64'd3);
+    spacing_known = 1'b0;
+    release_step("period restored",       300,  300, 300,  300, 4'b0000, 4'b0000);
+
+    // Reset in mid-measurement with slice 0 held clears the held bit
+    release_step("held before reset",     800,  300, 300,  300, 4'b0000, 4'b0001);
+    set_codes(750, 300, 300, 300, 4'b0000);
+    wait_cycle(last_packet_cycle + RELEASE_SPACING - 60);
+    reset_cluster(20, 2, 2, 2, 2, 1'b0);
+    telemetry_gap_allowed = 1'b0;
+    if (throttle !== 1'b0) begin
+      fail($sformatf("throttle %b after reset", throttle));
+    end
+    push_write(CFG_PERIOD, 64'(RELEASE_PERIOD));
+    push_write(CFG_TIMEOUT, 64'(RELEASE_TIMEOUT));
+    push_write(CFG_TRIP, 64'd800);
+    push_write(CFG_RELEASE, 64'd700);
+    hold_throttle("after reset", 1'b0, RELEASE_SPACING);
+    if (telemetry_flits.size() != 0) begin
+      fail("telemetry packet within one period of the first period write after reset");
+    end
+    spacing_known = 1'b0;
+    release_step("after reset",           750,  300, 300,  300, 4'b0000, 4'b0000);
+    release_step("after reset",           800,  300, 300,  300, 4'b0000, 4'b0001);
+    release_step("after reset",           750,  300, 300,  300, 4'b0000, 4'b0001);
+
+    // The slices ignore 0x305 on the broadcast bus. It is written into the
+    // shadow table before the commit, with every data bit set.
+    push_write(CFG_CONTROL, 64'd0);
+    push_identity(OWN_SOCKET, OWN_CLUSTER);
+    for (int r = 0; r < NUM_RULES; r++) begin
+      push_rule(r);
+    end
+    push_entries();
+    push_write(CFG_RELEASE, '1);
+    push_commit();
+    wait_config();
+    traffic(1'b1);
+    tick(400);
     drain();
   endtask
 
@@ -2064,6 +2466,7 @@ module sad_cluster_tb;
       "xc_saturate":    run_xc_saturate();
       "tracker_full":   run_tracker_full();
       "sensor":         run_sensor();
+      "release":        run_release();
       "reset":          run_reset();
       "reset_skew":     run_reset_skew();
       "backpressure":   run_backpressure();

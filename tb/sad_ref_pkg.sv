@@ -11,6 +11,14 @@ package sad_ref_pkg;
   import sad_pkg::*;
 
   // ------------------------------------------------------------------------
+  // Readout registers added in release 1.1
+  // ------------------------------------------------------------------------
+
+  // The slices compile sad_pkg, so the new address stays out of it
+  localparam logic [11:0] CFG_RELEASE   = 12'h305;
+  localparam logic [9:0]  RELEASE_RESET = 10'd1023;
+
+  // ------------------------------------------------------------------------
   // Types
   // ------------------------------------------------------------------------
 
@@ -153,7 +161,8 @@ package sad_ref_pkg;
   endclass
 
   // ------------------------------------------------------------------------
-  // Configuration state of every slice and of the readout
+  // Configuration state of every slice, and the readout's registers and
+  // held bits
   // ------------------------------------------------------------------------
 
   class sad_config_model;
@@ -167,11 +176,13 @@ package sad_ref_pkg;
     bit [17:0]   period;
     bit [15:0]   timeout;
     bit [9:0]    trip;
+    bit [9:0]    release_level;
     bit [7:0]    trim;
     bit          enable;
     bit          telemetry;
     bit          data_next;
     bit [11:0]   data_address;
+    bit [3:0]    hot;
 
     function new();
       reset();
@@ -191,17 +202,19 @@ package sad_ref_pkg;
           half_known[h][i] = 1'b0;
         end
       end
-      active_half  = 1'b0;
-      socket       = '0;
-      cluster      = '0;
-      period       = PERIOD_RESET;
-      timeout      = TIMEOUT_RESET;
-      trip         = TRIP_RESET;
-      trim         = TRIM_RESET;
-      enable       = 1'b1;
-      telemetry    = 1'b1;
-      data_next    = 1'b0;
-      data_address = '0;
+      active_half   = 1'b0;
+      socket        = '0;
+      cluster       = '0;
+      period        = PERIOD_RESET;
+      timeout       = TIMEOUT_RESET;
+      trip          = TRIP_RESET;
+      release_level = RELEASE_RESET;
+      trim          = TRIM_RESET;
+      enable        = 1'b1;
+      telemetry     = 1'b1;
+      data_next     = 1'b0;
+      data_address  = '0;
+      hot           = '0;
     endfunction
 
     // Returns 1 when a write to the given address changes what requests see
@@ -234,10 +247,11 @@ package sad_ref_pkg;
           cluster = data[4:3];
           return 1'b1;
         end
-        CFG_PERIOD:  period  = data[17:0];
-        CFG_TIMEOUT: timeout = data[15:0];
-        CFG_TRIP:    trip    = data[9:0];
-        CFG_TRIM:    trim    = data[7:0];
+        CFG_PERIOD:  period        = data[17:0];
+        CFG_TIMEOUT: timeout       = data[15:0];
+        CFG_TRIP:    trip          = data[9:0];
+        CFG_RELEASE: release_level = data[9:0];
+        CFG_TRIM:    trim          = data[7:0];
         CFG_CONTROL: begin
           enable    = data[0];
           telemetry = data[1];
@@ -245,6 +259,12 @@ package sad_ref_pkg;
         default: ;
       endcase
       return 1'b0;
+    endfunction
+
+    // Takes the levels held when it is called, so no level write may fall
+    // between the end of the measurement and this call
+    function bit [3:0] measurement_end(bit [CODE_W-1:0] code [4], bit [3:0] fresh);
+      return over_bits(code, fresh, trip, release_level, hot);
     endfunction
 
     function void commit();
@@ -366,10 +386,19 @@ package sad_ref_pkg;
     return value[CODE_W-1:0];
   endfunction
 
-  function automatic bit [3:0] over_bits(bit [CODE_W-1:0] code [4], bit [3:0] fresh, bit [9:0] trip);
+  // Held bits updated at the end of a measurement. A missed reading keeps
+  // its bit, and a code at or above trip sets it even when below release.
+  function automatic bit [3:0] over_bits(input bit [CODE_W-1:0] code [4], input bit [3:0] fresh,
+                                         input bit [9:0] trip, input bit [9:0] release_level,
+                                         inout bit [3:0] hot);
     bit [3:0] over;
     for (int k = 0; k < 4; k++) begin
-      over[k] = !fresh[k] || (code[k] >= trip);
+      if (fresh[k] && code[k] >= trip) begin
+        hot[k] = 1'b1;
+      end else if (fresh[k] && code[k] < release_level) begin
+        hot[k] = 1'b0;
+      end
+      over[k] = !fresh[k] || hot[k];
     end
     return over;
   endfunction
