@@ -56,6 +56,35 @@ $(FLAT_TIMING_REPORTS) &: $(SIGNOFF_REPORTS) $(call stamp,$(FLAT_TIMING_INPUTS))
 	fi
 
 # --------------------------------------------------------------------------
+# Stand-alone SDC
+# --------------------------------------------------------------------------
+
+# The committed SDC files source the sign-off command's installed helper
+# for the mean clock arrival, which chip integration does not have. The
+# hand-off gets plain SDC files instead, whose budgets name the clock pin
+# of the register that each level's sign-off run took as its mean. That
+# run takes another register at each corner. On the rebuilt release 1.0
+# cluster the best single register missed the three by up to 2.5 ps, so
+# the cluster gets a file for each mode and corner. The slice's budgets
+# name one register, which the script holds to 0.5 ps of all three.
+HANDOFF_SDC_DIR    := $(BUILD)/handoff_sdc
+HANDOFF_SDC_NAMES  := $(foreach mode,func shift,$(foreach corner,ss tt ff,constraints/sad_cluster_$(mode)_$(corner).sdc)) \
+                      constraints/sad_slice_budgets.sdc
+HANDOFF_SDC        := $(addprefix $(HANDOFF_SDC_DIR)/,$(HANDOFF_SDC_NAMES))
+HANDOFF_SDC_INPUTS := scripts/handoff_sdc.tcl scripts/handoff_timing.tcl $(sad_cluster_SDC) $(sad_slice_SDC)
+HANDOFF_SDC_CHECK  := $(CHECKS_OUT)/handoff_sdc
+
+$(HANDOFF_SDC) &: $(SIGNOFF_REPORTS) $(call stamp,$(HANDOFF_SDC_INPUTS) $(CLUSTER_LAYOUT).v $(CLUSTER_LAYOUT).spef \
+		$(SLICE_LAYOUT).v $(SLICE_LAYOUT).spef $(SLICE_VIEWS))
+	rm -rf $(HANDOFF_SDC_DIR)
+	tclsh scripts/handoff_sdc.tcl -by_corner -top sad_cluster -signoff $(SIGNOFF_DIR)/sad_cluster \
+	    -netlist $(CLUSTER_LAYOUT).v -spef $(CLUSTER_LAYOUT).spef -libs '$(filter %.lib,$(SLICE_VIEWS))' \
+	    -out $(HANDOFF_SDC_DIR) func=constraints/sad_cluster_func.sdc shift=constraints/sad_cluster_shift.sdc
+	tclsh scripts/handoff_sdc.tcl -top sad_slice -signoff $(SIGNOFF_DIR)/sad_slice \
+	    -netlist $(SLICE_LAYOUT).v -spef $(SLICE_LAYOUT).spef -libs '$(filter %.lib,$(SENSOR_VIEWS))' \
+	    -out $(HANDOFF_SDC_DIR) func=constraints/sad_slice_func.sdc:constraints/sad_slice_budgets.sdc
+
+# --------------------------------------------------------------------------
 # Hand-off folder
 # --------------------------------------------------------------------------
 
@@ -70,9 +99,13 @@ HANDOFF_LAYOUT := \
 
 HANDOFF_VIEWS := $(foreach view,$(CLUSTER_VIEWS),$(notdir $(view))=$(view))
 
-# Each mode's SDC brings the files it sources. The script follows them.
-HANDOFF_CONSTRAINTS := $(foreach sdc,sad_cluster_func sad_cluster_shift sad_slice_budgets, \
-                       constraints/$(sdc).sdc=constraints/$(sdc).sdc)
+# Stand-alone SDC files, written from the committed ones with the
+# reference registers of the sign-off runs (below)
+HANDOFF_CONSTRAINTS := $(foreach sdc,$(HANDOFF_SDC_NAMES),$(sdc)=$(HANDOFF_SDC_DIR)/$(sdc))
+
+# The cluster's sign-off times the slices by their Liberty views, which the
+# folder carries so that its SDC gives the same port slacks
+HANDOFF_SLICE := $(foreach view,$(filter %.lib,$(SLICE_VIEWS)),$(notdir $(view))=$(view))
 
 # Listed by name rather than by wildcard, so that a missing view is caught
 HANDOFF_SENSOR := $(foreach file,views/sad_thermal_sensor.lef views/sad_thermal_sensor_ss.lib \
@@ -81,13 +114,23 @@ HANDOFF_SENSOR := $(foreach file,views/sad_thermal_sensor.lef views/sad_thermal_
 
 HANDOFF_FLAT_TIMING := $(foreach report,$(FLAT_TIMING_REPORTS),flat_timing/$(notdir $(report))=$(report))
 
-HANDOFF_FILES := $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SENSOR) $(HANDOFF_FLAT_TIMING)
+HANDOFF_FILES := $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SLICE) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SENSOR) \
+                 $(HANDOFF_FLAT_TIMING)
 
 # An earlier folder is removed first, so that a failed hand-off leaves none
 handoff-clear:
 	rm -rf $(HANDOFF_DIR)
 
-# Built files only, so that the script names every missing source itself
+# Built files only, so that the script names every missing source itself.
+# The folder's own netlist, parasitics, Liberty and SDC must then give the
+# cluster's sign-off port slacks in a fresh OpenSTA session, or the folder
+# is removed.
 handoff: handoff-clear $(CLUSTER_LAYOUT).gds $(CLUSTER_LAYOUT).v $(CLUSTER_LAYOUT).spef $(SLICE_LAYOUT).v $(SLICE_LAYOUT).spef \
-		$(CLUSTER_VIEWS) $(FLAT_TIMING_REPORTS)
+		$(CLUSTER_VIEWS) $(SLICE_VIEWS) $(HANDOFF_SDC) $(FLAT_TIMING_REPORTS)
 	sh scripts/handoff.sh $(HANDOFF_DIR) '$(RUN)' $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_SDC_CHECK) && mkdir -p $(HANDOFF_SDC_CHECK)
+	tclsh scripts/check_handoff_sdc.tcl $(HANDOFF_DIR) $(SIGNOFF_DIR)/sad_cluster $(HANDOFF_SDC_CHECK) \
+	    > $(HANDOFF_SDC_CHECK)/check.log 2>&1 \
+	    || (cat $(HANDOFF_SDC_CHECK)/check.log; rm -rf $(HANDOFF_DIR); \
+	        echo "handoff: the folder's SDC does not give the sign-off port slacks, so no folder is left"; exit 1)
+	@cat $(HANDOFF_SDC_CHECK)/check.log

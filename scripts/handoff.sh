@@ -5,7 +5,9 @@
 # ==========================================================================
 
 # Usage: sh scripts/handoff.sh FOLDER RUN NAME=SOURCE...
-# An SDC also brings every file that it sources, under the same path.
+# An SDC also brings every file that it sources, under the same path. An
+# SDC that sources a file by an absolute path stops the hand-off, because
+# chip integration must read the folder's SDC with its own tools.
 
 set -eu
 
@@ -90,13 +92,12 @@ while read -r name source parent; do
     fi
     missing=$((missing + 1))
 done < "$files"
-while read -r sourced parent; do
-    if [ ! -f "$sourced" ]; then
-        echo "handoff: missing $sourced, sourced by $parent" >&2
-        missing=$((missing + 1))
-    fi
-done < "$outside"
 [ $missing -eq 0 ] || fail "no hand-off written (missing files: $missing)"
+
+while read -r sourced parent; do
+    echo "handoff: $parent sources $sourced from outside the folder" >&2
+done < "$outside"
+[ ! -s "$outside" ] || fail "no hand-off written (SDC files that source outside files: $(cut -d ' ' -f 2 "$outside" | sort -u | wc -l))"
 
 # --------------------------------------------------------------------------
 # Copies
@@ -128,11 +129,11 @@ row='%-40s %10s  %-64s  %-46s  %s\n'
     echo "Notes"
     echo
     awk '$1 ~ /\.spef$/ { print $1 " serves the SS, TT and FF corners, because the kit has one extraction rule set." }' "$files"
-    echo "The SDC files source each other by paths relative to this folder and are read from here."
-    for sourced in $(cut -d ' ' -f 1 "$outside" | sort -u); do
-        parents=$(awk -v path="$sourced" '$1 == path { print $2 }' "$outside" | LC_ALL=C sort | paste -s -d ' ' | sed 's/ /, /g; s/, \([^,]*\)$/ and \1/')
-        echo "$sourced is an installed file and not copied. It is sourced by $parents."
-    done
+    if awk 'NF == 3 { found = 1 } END { exit !found }' "$files"; then
+        echo "The SDC files source each other by paths relative to this folder and are read from here."
+    else
+        echo "Each SDC file stands alone and sources no other file."
+    fi
     case $commit in
         *-dirty) echo "The checkout had uncommitted changes, so the commit is marked -dirty." ;;
     esac
