@@ -75,3 +75,14 @@ patch-readback-cases:
 # patch must change the layout, so an identical one fails.
 patch-xor: $(CLUSTER_LAYOUT).gds $(BASE_OUTPUTS)
 	$(PYTHON_EXE) scripts/gds_xor.py $(BASE_CLUSTER)/9_eco.gds $(CLUSTER_LAYOUT).gds $(PATCH)/14_patch_xor.txt --expect-diff
+
+# Frozen exceptions of the sign-off configuration: the base cells that the
+# patch removed, written into signoff/ and checked against the stage's list
+.PHONY: frozen check-frozen
+frozen: $(PATCH)/10_patch.odb
+	sh scripts/write_frozen.sh $(PATCH)/10_patch_removed.txt signoff/sad_cluster_frozen.toml
+
+check-frozen: $(PATCH)/10_patch.odb
+	sh scripts/write_frozen.sh $(PATCH)/10_patch_removed.txt $(PATCH)/frozen.toml
+	cmp $(PATCH)/frozen.toml signoff/sad_cluster_frozen.toml \
+	    || (echo "FAIL signoff/sad_cluster_frozen.toml is not the patch's list: run make frozen"; exit 1)

@@ -40,6 +40,7 @@ SIGNOFF_STEPS := \
 	base-compare \
 	check-slice-base \
 	patch-xor \
+	check-frozen \
 	signoff-slice \
 	check-bumps \
 	signoff-cluster \

@@ -3,7 +3,7 @@
 # Sign-off configuration of the cluster top level
 # ==========================================================================
 
-include = ["signoff/sad_cluster.limits.toml", "signoff/sad_cluster_bumps.toml"]
+include = ["signoff/sad_cluster.limits.toml", "signoff/sad_cluster_bumps.toml", "signoff/sad_cluster_frozen.toml"]
 design  = "design.json"
 patience = 4
 
@@ -77,14 +77,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis, and the clock divider's flop takes its scan enable from test_mode, so both test controls are held at their functional values"
-
-# Release 1.1 is a functional ECO on release 1.0's cluster (mk/base.mk,
-# mk/patch.mk). The patch adds the release level's registers and logic
-# beside the readout and removes the 1.0 gates that they replace, and
-# every other cell of 1.0 keeps its place.
-[frozen]
-start  = "build/base/build/sad_cluster/9_eco.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Power
 # The slices count at their own run's power, which holds their SRAMs at

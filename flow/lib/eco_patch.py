@@ -11,12 +11,13 @@ Usage: eco_patch.py BASE.json NEW.json TOP PREFIX PATCH.tcl REPORT LIBERTY...
 Both netlists are simulated with the same random values on their ports
 and on the outputs of registers and macros, which are matched by name. A
 register is changed when its D input's values differ from the base's. The
-cone of every new or changed register is taken from the new netlist down
-to nets whose values a base net has, so that only missing gates are
-created. Values that are nearly constant under random inputs, such as a
-full address decode, are never matched, so their gates are created anew.
-Base gates that no longer drive anything are removed. The sign-off
-equivalence check proves the result.
+cone of every new or changed register is taken whole from the new
+netlist, down to registers, macros and ports. Gates are not shared with
+the base's by their simulated values, since two nets can differ only
+under a full address decode that random values never hit: a cone that
+shared such a net failed the sign-off equivalence check on the release
+level's registers. Base gates that no longer drive anything are removed.
+The sign-off equivalence check proves the result.
 """
 
 import gzip
@@ -181,9 +182,6 @@ class Simulation:
                 value(bit)
         return values
 
-    def informative(self, result):
-        ones = bin(result).count("1")
-        return 16 <= ones <= self.width - 16
 
 
 def main():
@@ -230,7 +228,7 @@ def main():
         if not leaf:
             kind = new.cells[driver[0]]["type"]
             leaf = (kind, driver[1]) not in simulation.functions.table or is_register(kind)
-        if key in base_nets and (leaf or simulation.informative(key)):
+        if key in base_nets and leaf:
             leaves[bit] = key
             return ("base", key)
         if leaf and driver is not None and driver[0] == "port":

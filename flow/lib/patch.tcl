@@ -57,6 +57,11 @@ foreach inst $eco_cells {
 }
 eco_scan $registers
 eco_check_inputs
+
+# Removed base cells, for the sign-off configuration's frozen exceptions
+set channel [open $build/10_patch_removed.txt w]
+puts $channel [join [lsort $eco_removed] \n]
+close $channel
 puts "ECO: [llength $eco_cells] cells added, [llength $registers] of them registers, [llength $eco_removed] removed"
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
