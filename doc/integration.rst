@@ -21,12 +21,12 @@ and flat timing holds every path and slice budget (sections 3.2 and 5).
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
 =====================  ======================================================  ===========================================
-Netlist                ``build/sad_cluster/9_eco.v``                           ``build/sad_slice/6_final.v``
+Netlist                ``build/sad_cluster/14_patch.v``                        ``build/sad_slice/6_final.v``
 Abstract LEF           ``build/sad_cluster/sad_cluster.lef``                   ``build/sad_slice/sad_slice.lef``
 Liberty (SS, TT, FF)   ``build/sad_cluster/sad_cluster_{ss,tt,ff}.lib``        ``build/sad_slice/sad_slice_{ss,tt,ff}.lib``
-GDS                    ``build/sad_cluster/9_eco.gds``                         ``build/sad_slice/6_final.gds``
+GDS                    ``build/sad_cluster/14_patch.gds``                      ``build/sad_slice/6_final.gds``
 SPEF                   sign-off output, ``parasitics/CORNER.spef``             sign-off output, ``parasitics/CORNER.spef``
-SDC                    ``constraints/sad_cluster_{func,shift}.sdc``            ``constraints/sad_slice_{func,shift}.sdc``
+SDC                    stand-alone files of the hand-off folder (section 8)    ``constraints/sad_slice_{func,shift}.sdc``
 =====================  ======================================================  ===========================================
 
 Each Liberty view is written in an OpenROAD session of its own, with one
@@ -456,10 +456,9 @@ File                                                       Contents
 ``sad_cluster.spef``, ``sad_slice.spef``                   parasitics of both levels, for the SS, TT and FF corners
 ``sad_cluster.lef``                                        abstract of the cluster
 ``sad_cluster_{ss,tt,ff}.lib``                             timing views of the cluster (section 1)
-``constraints/sad_cluster_func.sdc``                       sign-off constraints of ``func``
-``constraints/sad_cluster_shift.sdc``                      sign-off constraints of ``shift``
-``constraints/sad_cluster_{clocks,boundary,budgets}.sdc``  files that the two mode files source
-``constraints/derate.sdc``                                 derates, sourced by the boundary file
+``sad_slice_{ss,tt,ff}.lib``                               timing views of the slice, by which the cluster is timed
+``constraints/sad_cluster_func_{ss,tt,ff}.sdc``            sign-off constraints of ``func``, one file for each corner
+``constraints/sad_cluster_shift_{ss,tt,ff}.sdc``           sign-off constraints of ``shift``, one file for each corner
 ``constraints/sad_slice_budgets.sdc``                      port budgets of the slice (section 3.2)
 ``views/sad_thermal_sensor.lef``                           abstract of the sensor (section 2.1)
 ``views/sad_thermal_sensor_{ss,tt,ff}.lib``                timing views of the sensor (section 2.2)
@@ -473,10 +472,14 @@ File                                                       Contents
 Each SPEF file is the extraction of the stage that the level hands on. The kit has
 one extraction rule set, so one file serves every corner. The flat timing
 reports rest on the sign-off runs' own extraction of the same databases.
-The SDC files keep their paths under
-``constraints/``, so they are read from inside the folder as they are
-from the repository's root. They also source ``/opt/signoff/sdc.tcl`` of
-the installed sign-off command, which is not copied.
+The SDC files stand alone. They source no file and state every port
+budget against the clock pin of a named register: the register that the
+cluster's sign-off run took as the mean clock arrival at that corner, so
+the cluster has one file for each mode and corner. The slice's budgets
+name one register, which lies within 0.5 ps of the sign-off run's mean at
+every corner. ``make handoff`` reads the folder in a fresh OpenSTA session
+with the kit's Liberty alone, for each mode and corner, and removes the
+folder unless every port slack is the sign-off run's within 1 ps.
 
 The manifest gives the commit as ``git rev-parse HEAD``, marked
 ``-dirty`` when the checkout holds changed or untracked files, because the
@@ -496,3 +499,55 @@ records to ``083b7ee`` (29 files and the manifest, not marked dirty). The
 hand-off ran the cluster's sign-off again (SIGNOFF PASS, its record
 check now comparing the committed figures) and flat timing, which
 passed.
+
+9 Release 1.1
+=============
+
+9.1 Throttle release level
+--------------------------
+
+Release 1.1 adds one register to the readout at the top, the throttle
+release level at address 0x305 (data bits 9:0, reset 1023), and a held
+bit per slice. A reading at or above the trip level sets the slice's held
+bit, a reading below the release level clears it, and a missed reading
+keeps it. A slice is over when it gave no reading or its held bit is set,
+and ``throttle`` and the telemetry packet's ``over`` field follow from
+that as in release 1.0 (block specification, section 7.3). With both
+levels at their reset values the behaviour is release 1.0's. Nothing
+changes at the ports: the slices see a write of 0x305 on the broadcast
+bus and ignore it, and the slice and its views are release 1.0's, byte
+for byte.
+
+9.2 ECO on the release 1.0 layout
+---------------------------------
+
+The cluster of release 1.1 is release 1.0's routed cluster with the new
+logic patched in, not a new place and route. ``make`` rebuilds release
+1.0 from its last commit (``8c26549``, the design of the release commit
+``083b7ee``), taken from the repository's history into
+``build/base``, and compares its netlists, DEF and SPEF with release
+1.0's digests (``runs/release_1.0.sha256``). The patch then takes the
+cones of the new and changed registers from the 1.1 synthesis into that
+database. The following table gives the stages.
+
+==================  ======================================================================
+Stage               What it does
+==================  ======================================================================
+``10_patch``        new registers (release level, held bits) and the gates of every new
+                    or changed register's cone added with the prefix ``eco11_``, the
+                    release 1.0 gates left without loads removed, new cells placed and
+                    legalised beside their loads with every base cell locked, new
+                    registers clocked and scan-enabled from the nearest base register's
+                    leaf nets and stitched into the nearest chain; the netlist is read
+                    back into Yosys
+``11_patch_shift``  hold repair in ``shift`` at FF, base cells unchanged in size
+``12_patch_func``   slew, setup and hold repair in ``func`` at SS and FF
+``13_patch_route``  route of the nets whose pins changed, every other routed net held as
+                    fixed shapes
+``14_patch``        fill, database, DEF, netlist and extraction, netlist read back
+==================  ======================================================================
+
+The hand-off views of section 1 are those of ``14_patch`` for the
+cluster. The new registers lengthen one chain at the top (section 8.3 of
+the block specification) by 14 flops; the scan shift simulation traces
+every chain from the netlist.

@@ -1190,6 +1190,11 @@ Run                 What it shows
                     row, backpressure without loss
 ``sensor``          readout period, timeout of a silent sensor, trip level, ``throttle``
                     and telemetry packets
+``release``         the release level and the held bits: rise, dwell and fall across the
+                    levels, codes at and one below each level, release above, equal to
+                    and below trip, time-outs while held and while not held, reset in
+                    mid-measurement while held, writes of 0x305 and 0x302 as a
+                    measurement ends, telemetry off, a period of 0, slices ignoring 0x305
 ``reset``           reset in mid-traffic with the partners, a ``done`` during and right
                     after reset, credits back to full, an access in the first cycle
                     after reset

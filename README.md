@@ -38,6 +38,13 @@ cell and its net, fixed in `083b7ee` (`runs/r39_release_names.rst`).
 DRC passed at the default windows and at seeds 2 and 3 at both levels
 (slice r32, cluster r40).
 
+**Release 1.1** (the throttle release level, register 0x305) is being
+made as a functional ECO on release 1.0's cluster (integration notes,
+section 9). `make` rebuilds release 1.0 from its commit into `build/base`;
+in run r41 every netlist, DEF and SPEF digest of the rebuild equalled
+release 1.0's (`runs/release_1.0.sha256`), and the 1.1 slice is release
+1.0's by source and by result. Release 1.1 is not signed off yet.
+
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
 the bottom stations' grant copies (DR-8, r14 and r15) and the tracker
