@@ -81,6 +81,7 @@ r39    sad_cluster  ECO, sign-off   +27.5     0         +18.8 / +3.5    0       
 r40    sad_slice    sign-off        +2.3      0         +30.2 / +8.2    0         0      58.9%           r40_release_run.rst
 r40    sad_cluster  ECO, sign-off   +27.5     0         +18.8 / +3.5    0         0      69.4%           r40_release_run.rst
 r40    both         flat timing     +17.5     --        +18.8 / +3.5    --        --     --              r40_release_run.rst
+r41    sad_cluster  ECO 1.1         +28.1     0         +18.8 / +3.5    0         43     69.5%           r41_release_1_1.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

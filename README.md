@@ -38,12 +38,20 @@ cell and its net, fixed in `083b7ee` (`runs/r39_release_names.rst`).
 DRC passed at the default windows and at seeds 2 and 3 at both levels
 (slice r32, cluster r40).
 
-**Release 1.1** (the throttle release level, register 0x305) is being
-made as a functional ECO on release 1.0's cluster (integration notes,
-section 9). `make` rebuilds release 1.0 from its commit into `build/base`;
-in run r41 every netlist, DEF and SPEF digest of the rebuild equalled
-release 1.0's (`runs/release_1.0.sha256`), and the 1.1 slice is release
-1.0's by source and by result. Release 1.1 is not signed off yet.
+**Release 1.1** (the throttle release level, register 0x305) is made as
+a functional ECO on release 1.0's cluster (integration notes, section 9)
+and is **not signed off yet**. Its first release run, r41
+(`runs/r41_release_1_1.rst`), rebuilt release 1.0 from its commit into
+`build/base` with every netlist, DEF and SPEF digest equal to release
+1.0's (`runs/release_1.0.sha256`), kept the slice as release 1.0's by
+source and by result (slice SIGNOFF PASS), and patched the cluster: 351
+cells added, 71 removed, none resized or moved, 592 nets rerouted. The
+patched cluster passed 27 of its 30 sign-off checks, `frozen`, `equiv`
+and `rtl` among them, with setup +28.1 ps and hold +3.5 ps at FF, and
+failed `routing`, `drc` and `lvs` on 53 violations and 2 shorts of the
+patch's route beside the readout, which stand in `signoff/pending`.
+Release 1.0 stays buildable from its commit, and its figures below are
+r40's.
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -150,10 +158,20 @@ Open, each with its cause in the run named:
   identical inputs. Every rerun of that stage since, at 8 and at 1 thread,
   repeated its input's database to the byte (four on r37, one on r39), so
   the cause is not known (r36 record, section 4);
-* the ECO stage reroutes every signal net from global routes when it
-  changes the netlist, since the router's incremental pass on a routed
-  database stopped with DRT-1231 on untouched flops (r16, r25, r32); in
-  r40 it found nothing to repair at either mode and took 104 s;
+* release 1.1's patched cluster fails `routing`, `drc` and `lvs` (r41):
+  the route holds every release 1.0 wire as a fixed shape, which the
+  router checks by special-net rules only, so 53 corner-spacing,
+  end-of-line and short violations remain between new and held wires,
+  and one new register lies under a held wire. The router's own check on
+  the released database, opening the held nets that it names, is the next
+  step and is not yet written;
+* release 1.1's ECO adds 351 cells against the plan's 150, since no gate
+  is shared with the base after shared gates failed `equiv` (r41);
+* the hand-off SDC check ran on the 1.0 base only, and release 1.1 has no
+  hand-off folder yet;
+* release 1.0's own ECO stage reroutes every signal net from global
+  routes when it changes the netlist (r16, r25, r32); in r40 it found
+  nothing to repair at either mode and took 104 s;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
@@ -162,7 +180,11 @@ Open, each with its cause in the run named:
   so it changes nothing that the specification defines;
 * two branches at the cluster are not reached: the reset synchronizer's
   test-mode bypass (the bench holds `test_mode` at 0; the scan shift
-  simulation uses it) and a readout period of 0.
+  simulation uses it) and `sad_tracker.sv` line 326; the readout period
+  of 0 is reached since the bench run `release`;
+* one cluster mutant survives in r41's draw: the readout's `!finish` in
+  the code capture stuck at 1, which keeps a reading of the measurement's
+  last cycle that nothing reads before the next launch clears it.
 
 ## Tools
 
