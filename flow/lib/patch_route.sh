@@ -42,14 +42,34 @@ while [ $attempt -le 4 ]; do
         run "$log.thaw.log" $OPENROAD -python -exit flow/lib/route_freeze.py \
             thaw "$work/routed.odb" "$output" "$work/held.txt"; then
         grep -h "^route_freeze\|^ECO" "$log.access.log" "$log.freeze.log" "$log.thaw.log"
+        if ! run "$log.check.log" env ROUTE_STEP=check STAGE_INPUT="$output" STAGE_OUTPUT=none ROUTE_OPEN_NETS="$opened_nets" \
+                $OPENROAD -exit -no_init -threads "$THREADS" flow/lib/patch_route.tcl; then
+            tail -20 "$log.check.log"
+            echo "patch_route: the check of attempt $attempt did not run"
+            exit 1
+        fi
+        check=$(dirname "$log_base")/13_patch_route_check.rpt
+        new_cells=$(dirname "$log_base")/13_patch_route_new_cells.txt
+        new_nets=$(dirname "$log_base")/13_patch_route_nets.txt
+        # Violations that touch a new cell or a net routed in this attempt
+        ours=$work/ours.txt
+        awk -v cells="$new_cells" -v nets="$new_nets" -v opened="$opened_nets" '
+            BEGIN { while ((getline line < cells) > 0) new["inst:" line] = 1
+                    while ((getline line < nets) > 0) new["net:" line] = 1
+                    while ((getline line < opened) > 0) new["net:" line] = 1 }
+            /^[[:space:]]*srcs:/ { mine = 0
+                for (i = 2; i <= NF; i++) if ($i in new) mine = 1
+                if (mine) for (i = 2; i <= NF; i++) if ($i ~ /^net:/ && !($i in new)) print substr($i, 5) }
+            ' "$check" | sort -u > "$ours"
         violations=$(grep -c "^violation type" "$drc" || true)
+        violations=$((violations + $(wc -l < "$ours")))
         if [ "$violations" -eq 0 ]; then
             echo "patch_route: routed in attempt $attempt, $(wc -l < "$opened") pins' nets opened after DRT-1231," \
                 "$(wc -l < "$opened_nets") held nets after violations"
             exit 0
         fi
         cut -d ' ' -f 1 "$work/held.txt" > "$work/held_names.txt"
-        nets=$(sed -n 's/^[[:space:]]*srcs: //p' "$drc" | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
+        nets=$( (sed -n 's/^[[:space:]]*srcs: //p' "$drc" | tr ' ' '\n' | sed -n 's/^net://p'; cat "$ours") | sort -u \
             | grep -xF -f "$work/held_names.txt" || true)
         if [ -z "$nets" ]; then
             echo "patch_route: $violations violations left, none with a held net"

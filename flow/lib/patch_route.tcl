@@ -3,7 +3,9 @@
 # Detailed route of the nets that the ECO left without wires
 # ==========================================================================
 
-# ROUTE_STEP access: nets of pins that an earlier attempt could not reach
+# ROUTE_STEP check: the router's check of the routed database about the
+# new cells, since the route step checks new wires against held ones by
+# special-net rules alone (run r41). ROUTE_STEP access: nets of pins that an earlier attempt could not reach
 # lose their wires, and every pin gets its access points, the new cells'
 # among them. ROUTE_STEP route: global and detailed route of the nets
 # without wires, on a database whose routed nets are held as fixed shapes
@@ -16,7 +18,44 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(ROUTE_THREADS)
 
-if {$::env(ROUTE_STEP) eq "access"} {
+if {$::env(ROUTE_STEP) eq "check"} {
+    # The router's own check on the released database, over the new
+    # cells and every pin of the nets routed, with a margin, and the new
+    # cells' names for the script
+    set xs {}
+    set ys {}
+    set channel [open $build/13_patch_route_new_cells.txt w]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            set box [$inst getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+            puts $channel [$inst getName]
+        }
+    }
+    close $channel
+    foreach list [list $build/13_patch_route_nets.txt $::env(ROUTE_OPEN_NETS)] {
+        set channel [open $list]
+        foreach name [split [string trim [read $channel]] \n] {
+            set net [$block findNet $name]
+            if {$name eq "" || $net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                lappend xs [$box xMin] [$box xMax]
+                lappend ys [$box yMin] [$box yMax]
+            }
+        }
+        close $channel
+    }
+    set margin [ord::microns_to_dbu 5]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    drt::check_drc -output_file $build/13_patch_route_check.rpt \
+        -box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+                   [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+} elseif {$::env(ROUTE_STEP) eq "access"} {
     set channel [open $::env(ROUTE_OPEN)]
     set pins [split [string trim [read $channel]] \n]
     close $channel
