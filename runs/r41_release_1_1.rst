@@ -138,16 +138,22 @@ the route held. ``_4145_`` and ``readout_write_data[4]`` were held,
 new wires against a held net only as a special net's fixed shapes, by
 rules that leave out corner spacing and end of line, and it does not
 judge fixed shapes against a cell that the legalizer placed under them.
-The next step is to run the router's own check on the released database
-after each attempt and open the held nets that it names, as the stage
-opens those of the router's own count, and to open held nets whose
-lowest-layer shapes lie over a new cell before the route. Neither is
-written yet.
+The route stage now runs the router's own check (``drt::check_drc``) on
+the released database after each attempt, over the new cells and every
+pin of the nets routed, and opens the held nets that lie in a violation
+with a new cell or a routed net for the next attempt (commit
+``9b8324e``). Run on r41's routed database alone, the check found 75
+violations in that box and 38 held nets to open, the register under
+``readout_write_data[4]`` among them. The change has not yet run through
+a route and sign-off.
 
 5 Not run or weak
 =================
 
 * Release 1.1 is not signed off, and ``make handoff`` was not run for it.
+* The route stage's check and reopening of held nets (section 4) is not
+  yet run through a route.
+* ``make ci`` passed 4 of 4 at commit ``9b8324e`` with an empty HOME.
 * The hand-off SDC check ran on the 1.0 base only (11,382 ports over 6
   sessions, worst 0.001 ps), not on the patch.
 * The ECO adds 351 cells against the plan's 150, since no gate is shared
