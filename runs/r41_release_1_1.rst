@@ -142,7 +142,8 @@ The route stage now runs the router's own check (``drt::check_drc``) on
 the released database after each attempt, over the new cells and every
 pin of the nets routed, and opens the held nets that lie in a violation
 with a new cell or a routed net for the next attempt (commit
-``9b8324e``). Run on r41's routed database alone, the check found 75
+``9b8324e``). Run on r41's routed database over the new cells alone (5 um
+margin), the check found 75
 violations in that box and 38 held nets to open, the register under
 ``readout_write_data[4]`` among them. The change has not yet run through
 a route and sign-off.
