@@ -113,8 +113,23 @@ Wire length                        336,550 um          338,543 um          --
 ``equiv``, ``rtl``, ``frozen``     --                  PASS                1.1 synthesis and RTL
 =================================  ==================  ==================  =====================
 
-The thin margins named for this release are kept: cluster hold at FF is
-+3.5 ps as in r40.
+The scan shift simulation passed at both levels on the patched netlist
+(18 chains at the cluster, the longest 3,184 flops against r40's 3,170),
+and so did the four-state reset simulation. Flat timing of both levels
+on the patched database passed in both modes at SS and FF, with every
+slice budget held. The thin margins named for this release moved as the
+following table gives (flat timing's budget table, r40 against r41).
+
+=========================================  =============  =============  ==========
+Margin                                     r40            r41            Limit
+=========================================  =============  =============  ==========
+Cluster hold at FF (sign-off)              +3.5 ps        +3.5 ps        0
+``spn_req_flit`` minimum at SS             -68.2 ps       -68.3 ps       -70 ps
+``cfg_data[40]`` minimum at FF             1.4 ps         2.3 ps         0
+``sns_code[5]`` minimum at FF              3.2 ps         3.0 ps         -10 ps
+``spn_req_vld`` at SS                      728.6 ps       729.0 ps       745 ps
+Flat setup at SS, ``func``                 +17.5 ps       +17.5 ps       0
+=========================================  =============  =============  ==========
 
 4 What failed
 =============
