@@ -50,6 +50,9 @@ patched cluster passed 27 of its 30 sign-off checks, `frozen`, `equiv`
 and `rtl` among them, with setup +28.1 ps and hold +3.5 ps at FF, and
 failed `routing`, `drc` and `lvs` on 53 violations and 2 shorts of the
 patch's route beside the readout, which stand in `signoff/pending`.
+Flat timing of both levels, the scan shift simulation (longest chain
+3,184 flops) and the reset simulation passed on the patched database,
+with every slice budget held (`spn_req_vld` 729.0 ps against 745 ps).
 Release 1.0 stays buildable from its commit, and its figures below are
 r40's.
 
