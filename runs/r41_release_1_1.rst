@@ -18,8 +18,14 @@ commit, and took them again by their content stamps, since nothing that
 they read changed. The tools were those of r40 (OpenROAD 26Q2, Yosys
 0.69, KLayout 0.30.8, signoff 1.6d).
 
-The slice passed sign-off. The patched cluster passed 27 of its 30
-checks, ``frozen``, ``equiv`` and ``rtl`` among them, with setup and hold
+``make signoff`` ended with ``signoff: 16 passed, 1 failed``: every step
+but the cluster's sign-off passed, the base comparison, the slice check,
+the layout XOR against the base, the frozen list, the bump map, both
+scan shift simulations, the reset simulation, flat timing, both
+floorplan checks, the Vt check, the slice's sensor drop, the sensor grid
+and the instance check among them. The runs with the release bars were
+stopped unrun, since the cluster's could not pass. The slice passed
+sign-off. The patched cluster passed 27 of its 30 checks, ``frozen``, ``equiv`` and ``rtl`` among them, with setup and hold
 at release 1.0's figures, and failed ``routing``, ``drc`` and ``lvs`` on
 violations of the patch's route beside the readout (section 4). Release
 1.1 is therefore not signed off, and the three checks stand in
@@ -81,7 +87,9 @@ Scan                                  --               the 14 registers between
                                                        ``trip[9]_reg`` and ``trip[8]_reg``
 ====================================  ===============  ===========================================
 
-Stage times: patch 34 s, shift repair 25 s, functional repair 72 s
+The XOR against the base's GDS found 19 of 44 layers changed, inside
+(65.6, 23.9) to (117.2, 162.3) um, the readout and the nets rerouted to
+it. Stage times: patch 34 s, shift repair 25 s, functional repair 72 s
 (neither repair changed a cell), route 2,154 s and 224 s (two attempts,
 14 threads), final 59 s.
 
