@@ -171,6 +171,17 @@ violations in that box and 38 held nets to open, the register under
 ``readout_write_data[4]`` among them. The change has not yet run through
 a route and sign-off.
 
+The project's new checks were each seen to fail on a bad input in the
+r41 clone, and the input put back after. ``make check-frozen`` with one
+name dropped from ``signoff/sad_cluster_frozen.toml``, ``make
+check-slice-base`` with a comment added to ``rtl/sad_route.sv`` (``FAIL
+rtl/sad_route.sv differs from release 1.0's``), the read-back with one
+cell given the name of a wire (``tests/cases/readback_duplicate.sh`` on
+``10_patch.v``: ``Cannot add cell ... because a signal with the same name
+was already created``), ``base_compare.sh`` with a corrupted digest, a
+missing file and a changed DEF line, and ``gds_xor.py`` with a missing
+file and different top cells.
+
 5 Not run or weak
 =================
 
