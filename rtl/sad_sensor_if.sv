@@ -27,13 +27,32 @@ module sad_sensor_if
   // Start and trim, clk_sns flops beside the macro
   // ========================================================================
 
-  // clk_sns stops during reset, so these take the readout's reset values
-  // at the first clk_sns edge after it. A conversion that a stale start
-  // begins at that edge is one the readout ignores.
+  // clk_sns stops during reset, so these flops keep their values through
+  // it and load the readout's at the first clk_sns edge after it, where
+  // sns_start is still 0: the readout raises it only in the cycle after a
+  // clk_sns edge. The sensor samples start at that same edge, so start_q
+  // alone could hand it a start left from before the reset, or a random
+  // one after power-up. start_armed is 0 from reset until start_q reads 0
+  // in a clk cycle, which is at the latest the cycle after that first edge,
+  // and the sensor's start is start_q gated by it. The sensor therefore
+  // sees no start before the readout's first, whatever these flops held.
+  logic start_q;
+  logic start_armed;
+
   always_ff @(posedge clk_sns) begin
-    sensor_start <= sns_start;
-    sensor_trim  <= sns_trim;
+    start_q     <= sns_start;
+    sensor_trim <= sns_trim;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_armed <= 1'b0;
+    end else if (!start_q) begin
+      start_armed <= 1'b1;
+    end
+  end
+
+  assign sensor_start = start_q && start_armed;
 
   // ========================================================================
   // Done synchronizer and code capture

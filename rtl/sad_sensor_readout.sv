@@ -85,9 +85,10 @@ module sad_sensor_readout
     end
   end
 
-  // Period count in clk_sns cycles, restarted by a period write. After
-  // reset the first start waits a whole period, so that a conversion begun
-  // before the reset has ended and its done is not taken for a new reading.
+  // Period count in clk_sns cycles. Reset loads a whole period and a
+  // period write restarts the count. Neither guards against a stale
+  // start: the slice's interface gives its sensor no start before the
+  // readout's first after reset.
   assign period_reload = (period == '0) ? '0 : period - 1'b1;
   assign launch        = sns_phase && enable && !measuring && (period_count == '0);
 
