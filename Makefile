@@ -7,13 +7,11 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad
 BUILD    := build
 
-.PHONY: all slice cluster cluster-flow clean-slice clean-cluster FORCE
+.PHONY: all slice cluster clean-slice clean-cluster FORCE
 all: slice cluster
 
 include mk/stamps.mk
 include mk/flow.mk
-include mk/base.mk
-include mk/patch.mk
 include mk/sim.mk
 include mk/checks.mk
 include mk/signoff.mk
@@ -25,12 +23,8 @@ slice: $(BUILD)/sad_slice/5_2_placed.png $(SLICE_LAYOUT).gds $(SLICE_LAYOUT).png
 	$(BUILD)/sad_slice/6_clock_shift.rpt $(BUILD)/sad_slice/8_route_shift.rpt
 
 # Cluster to GDS, with the slice's GDS merged, its views for the chip and
-# its shift mode report. Release 1.1's cluster is the ECO patch on release
-# 1.0's (mk/patch.mk), so this builds the base and the patch.
-cluster: $(CLUSTER_LAYOUT).gds $(CLUSTER_LAYOUT).png $(CLUSTER_VIEWS) $(BUILD)/sad_cluster/14_patch_shift.rpt
-
-# The cluster's own flow from its RTL, as release 1.0 built it
-cluster-flow: $(BUILD)/sad_cluster/5_2_placed.png $(BUILD)/sad_cluster/9_eco.odb \
+# its shift mode reports
+cluster: $(BUILD)/sad_cluster/5_2_placed.png $(CLUSTER_LAYOUT).gds $(CLUSTER_LAYOUT).png $(CLUSTER_VIEWS) \
 	$(BUILD)/sad_cluster/6_clock_shift.rpt $(BUILD)/sad_cluster/8_route_shift.rpt
 
 clean-slice:

@@ -4,6 +4,8 @@
 # release 1.1 ECO
 # ==========================================================================
 
+# The Makefile does not include this file (see patch.mk).
+#
 # Release 1.0's last commit: the design of the release commit 083b7ee with
 # the release's records. Its tree is taken from this repository's history
 # and built by its own Makefile in a folder of its own, so that the 1.1

@@ -43,10 +43,10 @@ sad_cluster_ROUTE_THREADS := 14
 
 # Layout that each level hands on. The slice's final stage passes
 # sign-off with nothing for the ECO stage to repair (run r32). The
-# cluster's is release 1.0's ECO database (9_eco) with release 1.1's
-# functional ECO patched in (mk/patch.mk).
+# cluster's final stage missed hold at FF on one endpoint (run r34), so it
+# hands on its ECO database (9_eco), which has a sign-off run of its own.
 sad_slice_LAYOUT   := 6_final
-sad_cluster_LAYOUT := 14_patch
+sad_cluster_LAYOUT := 9_eco
 SLICE_LAYOUT       := $(BUILD)/sad_slice/$(sad_slice_LAYOUT)
 CLUSTER_LAYOUT     := $(BUILD)/sad_cluster/$(sad_cluster_LAYOUT)
 

@@ -3,9 +3,9 @@
 # Release 1.1 functional ECO on the release 1.0 cluster
 # ==========================================================================
 
-# The cluster of release 1.1 is the base's routed database with the new
-# logic patched in. Its RTL is synthesised as usual (1_synth.v), but never
-# placed and routed from the start.
+# The Makefile does not include this file or base.mk, since the cluster is
+# laid out from its RTL. Both run at commit 5598765, where the patch is the
+# base's routed database with the new logic patched in.
 PATCH          := $(BUILD)/sad_cluster
 PATCH_PREFIX   := eco11_
 PATCH_LIBS     := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \

@@ -23,8 +23,8 @@ signoff-cluster: $(CLUSTER_LAYOUT).gds $(CLUSTER_VIEWS)
 
 # The cluster's bump map, written from its power grid into the sign-off
 # configuration, and a check that the committed map matches the grid
-BUMP_INPUTS := $(BASE_CLUSTER)/4_pdn.odb $(BUILD)/sad_slice/4_pdn.odb scripts/write_bumps.tcl
-write_bumps  = CLUSTER_DB=$(BASE_CLUSTER)/4_pdn.odb SLICE_DB=$(BUILD)/sad_slice/4_pdn.odb OUTPUT=$(1) \
+BUMP_INPUTS := $(BUILD)/sad_cluster/4_pdn.odb $(BUILD)/sad_slice/4_pdn.odb scripts/write_bumps.tcl
+write_bumps  = CLUSTER_DB=$(BUILD)/sad_cluster/4_pdn.odb SLICE_DB=$(BUILD)/sad_slice/4_pdn.odb OUTPUT=$(1) \
                $(OPENROAD) -exit -no_init scripts/write_bumps.tcl
 
 bumps: $(BUMP_INPUTS)
@@ -37,10 +37,6 @@ check-bumps: $(BUMP_INPUTS)
 
 # Every step runs in order, and the last line counts them
 SIGNOFF_STEPS := \
-	base-compare \
-	check-slice-base \
-	patch-xor \
-	check-frozen \
 	signoff-slice \
 	check-bumps \
 	signoff-cluster \

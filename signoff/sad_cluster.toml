@@ -3,14 +3,14 @@
 # Sign-off configuration of the cluster top level
 # ==========================================================================
 
-include = ["signoff/sad_cluster.limits.toml", "signoff/sad_cluster_bumps.toml", "signoff/sad_cluster_frozen.toml"]
+include = ["signoff/sad_cluster.limits.toml", "signoff/sad_cluster_bumps.toml"]
 design  = "design.json"
 patience = 4
 
 # The stage that the cluster hands on (sad_cluster_LAYOUT in mk/flow.mk),
 # which make passes with -D layout=
 [vars]
-layout = "14_patch"
+layout = "9_eco"
 
 [files]
 synth = "build/sad_cluster/1_synth.v"
