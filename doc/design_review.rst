@@ -39,18 +39,20 @@ DR-3   A reset of the cluster alone        high      ``rst_n`` resets the core d
        from before the reset reaches the             receivers return their full count
        tag's new holder.                             (section 8.2).
 DR-4   ``clk_sns`` stopped in reset        medium    ``sad_clock_gate`` opens during reset.  four-state reset
-       leaves a stale ``start`` that                 A stale ``start`` begins at most one    simulation, ``reset``,
-       begins a conversion after reset,              conversion, which the readout ignores   sign-off gate simulation
-       and flops behind a closed clock               (section 8.2). The first fix, a         from random starts
-       gate keep random state.                       divider cleared in the first reset
-                                                     cycle only, failed DR-18.
+       leaves a stale ``start`` that                 The sensor's ``start`` is the start     simulation, ``reset``,
+       begins a conversion after reset,              flop gated by ``start_armed``, which    sign-off gate simulation
+       and flops behind a closed clock               reset clears and which is set once      from random starts
+       gate keep random state.                       that flop reads 0, so no stale
+                                                     ``start`` reaches the sensor (section
+                                                     8.2). The divider is held clear
+                                                     through reset (DR-18).
 DR-5   With the ICG test enable held at 1  medium    The flow's SDC leaves ``test_mode``     sign-off timing, shift
        in shift, OpenSTA treats gated                and ``scan_en`` free (section 8.4).     at FF, and the flow's
        flops as unclocked, and the flow                                                      unconstrained-endpoint
        repairs no shift hold into or out                                                     check
        of them.
 DR-6   At a 60-cycle round trip, 32        medium    None for the size, which the            ``workload``
-       tracker entries carry only 32 / 66            requirements fix. The condition for     (slice_throughput_pct),
+       tracker entries carry only 32 / 67            requirements fix. The condition for     (slice_throughput_pct),
        ordered requests per cycle.                   full rate is stated (section 4.3), and  ``tracker_full``
                                                      the workload runs inside it.
 DR-7   With an interleave over four die    high      The links stay one per agent, because   ``xc_saturate``,
@@ -110,10 +112,10 @@ DR-17  A configuration write needs a       high      A write is a header followe
 DR-18  After power-on, the divider's       medium    The divider is held clear for the       four-state reset
        "first reset cycle" cannot be                 whole reset and ``clk_sns`` stops in    simulation,
        told from its unknown state, so it            it. The ``clk_sns`` flops load the      ``sensor``, ``reset``
-       never clears, its phase stays                 readout's reset values at the first
-       unknown and the readout's state               edge after reset, and a conversion
-       and ``throttle`` become unknown.              that a stale ``start`` begins there is
-                                                     ignored (section 8.2).
+       never clears, its phase stays                 readout's values at the first edge
+       unknown and the readout's state               after reset, and ``start_armed`` holds
+       and ``throttle`` become unknown.              the sensor's ``start`` at 0 until the
+                                                     start flop has read 0 (section 8.2).
 DR-19  In ``shift`` the divider's flop,    medium    The flop's scan enable is               sign-off port skew in
        clocked from the port ahead of the            ``test_mode``, which both sign-off      ``shift``, scan shift
        tree so that ``clk_sns`` meets the            modes hold constant. It stays on its    simulation, floorplan
@@ -127,7 +129,10 @@ DR-19  In ``shift`` the divider's flop,    medium    The flop's scan enable is  
 
 The plan of release 1.1, the throttle release level made as a functional
 ECO on release 1.0's cluster, was reviewed in the same way. The following
-table lists its findings. Run r41 is release 1.1's release run.
+table lists its findings. The ECO's stages run at commit ``5598765``, and
+run r41 is their release run. Release 1.1 is laid out from its RTL, since
+the sensor interface's start gate (DR-4) changes the slice (integration
+notes, section 9), so only ECO-4 applies to it.
 
 =====  ==================================  ========  ======================================  ========================
 ID     Failing case                        Severity  Fix, or reason for none                 Covered by
@@ -138,7 +143,8 @@ ECO-1  With the 1.1 RTL in place and the   high      make builds the base from r
        places and routes the 1.1 RTL from            folder of its own, and then the         ``check-slice-base``:
        the start and the frozen start                patch. The address constant of 0x305    every slice source and
        file is missing. A constant in                is defined in the readout, so no        the slice's netlist,
-       ``sad_pkg`` changes a slice source.           slice source changes.                   DEF and SPEF are 1.0's
+       ``sad_pkg`` changes a slice                   slice source changes.                   DEF and SPEF are 1.0's
+       source.
 ECO-2  A full reroute moved the spine      high      Only nets whose pins changed lose       ``frozen`` (nets
        wires by about 10 ps (r36, r37),              their wires. Every other routed net     rerouted), flat timing
        more than the slice budgets'                  is held as fixed shapes while the       of the patched cluster
@@ -155,14 +161,14 @@ ECO-3  A rebuilt GDS never hashes equal,   medium    The netlists, DEF and SPEF 
                                                      taken as the base.
 ECO-4  Trip 800, release 700, slice 2 at   high      A held bit per slice is set only by a   bench test ``release``
        750: one missed reading sets                  reading at or above the trip level and
-       ``over`` and every later reading of           cleared by one below the release
-       750 keeps it, so ``throttle`` stays           level. A missed reading keeps it, and
-       on although no reading reached the            ``over`` is a missed reading or the
-       trip level.                                   held bit (section 7.3).
+       ``over`` and every later reading              cleared by one below the release
+       of 750 keeps it, so ``throttle``              level. A missed reading keeps it, and
+       stays on although no reading                  ``over`` is a missed reading or the
+       reached the trip level.                       held bit (section 7.3).
 ECO-5  Two Yosys runs number cells and     high      Only registers keep the new             read-back at the end of
        wires from the same counter, so a             synthesis's names, every other cell     the patch and final
        copied name can exist in the base,            and net takes the prefix ``eco11_``,    ECO stages, and its
-       and a netlist with a cell and a net           the patch script stops on a name that   case with a duplicated
-       of one name can no longer be read             the base has, and the stage reads its   name
-       (r39).                                        netlist back into Yosys.
+       and a netlist with a cell and a               the patch script stops on a name that   case with a duplicated
+       net of one name can no longer be              the base has, and the stage reads its   name
+       read (r39).                                   netlist back into Yosys.
 =====  ==================================  ========  ======================================  ========================

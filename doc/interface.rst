@@ -134,7 +134,7 @@ Every link follows the same credit protocol.
   credit count after its 16-cycle wait (block specification, section 8.2).
 * A receiver never returns more credits than its queue has entries. A
   partner's queue may hold at most 15 entries, because the credit counters
-  are 4 bits wide, and needs at least 5 for one flit per cycle (block
+  are 4 bits wide, and needs at least 6 for one flit per cycle (block
   specification, section 4.3).
 
 The following table gives every link. The receiver queue's size (block
@@ -226,10 +226,19 @@ that measurement or to the next one, and the order is free. The trip and
 release levels that are held at the end of a measurement apply to it: a
 write of either that is done in the cycle in which a measurement ends
 takes effect from the next measurement, and that measurement's ``throttle``,
-held bits and telemetry packet use the old value. A trim write
-applies to the next measurement that starts after the write is done.
-Clearing ``enable`` starts no further measurement, and a measurement already
-started is completed and reported.
+held bits and telemetry packet use the old value.
+
+A measurement starts in the cycle in which ``sns_start`` rises, and only when
+``enable`` is 1 in the cycle before. A trim write applies to the next
+measurement that starts after the write is done, and one done within the
+first ``clk_sns`` period of a measurement may apply to that measurement
+already. Clearing ``enable`` starts no further measurement, and a
+measurement already started is completed and reported. A telemetry packet
+already made is sent even when ``telemetry`` or ``enable`` is cleared before
+the XC station takes it. The period count runs on while ``enable`` is 0.
+When ``enable`` is set again, a start that fell due meanwhile follows the
+first ``clk_sns`` edge after the write is done and the period count restarts
+there. Otherwise the running schedule goes on.
 
 6 Meeting rules
 ===============

@@ -267,6 +267,13 @@ P4.
 * The error-response queue has at least N + 1 free entries.
 * No commit is being applied in the next cycle (section 6.2).
 
+The conditions are judged in the cycle before P1, from the state at the
+start of that cycle. An egress entry is free again from the cycle in which
+its flit is at the MC or spine request pins, and the register at those pins
+is not one of the 8 entries. A tracker entry is free again from the cycle
+in which its response is at the mesh response pins, and an error-queue
+entry from the cycle after its response leaves the queue.
+
 The route of a request is not known until P3, so every request reserves
 room in both egress queues and in the error-response queue. A full
 destination therefore backs up into the ingress queue and the mesh request
@@ -322,32 +329,36 @@ registered behind a count of owed credits.
 A slice sustains one request per cycle while all of the following hold:
 
 * each link partner returns a credit within 4 cycles of receiving a flit;
-* the share of ordered requests times (memory round trip in cycles + 6) is
+* the share of ordered requests times (memory round trip in cycles + 7) is
   at most 32;
 * the four slices' combined offered load to each of the XC and RS agents is
   at most one flit per cycle. Above that, the bottom station serves the
   slices in rotation, so each slice receives an equal share.
 
-The first condition follows from the credit loop. A flit that leaves a
-sender in cycle t is at the partner's pins in that cycle. A partner that
-returns its credit by cycle t + 4 has it counted at the edge ending t + 4,
-and the sender can spend it again in cycle t + 5. A loop of 5 cycles needs
-5 credits, so the partner must return at least 5 after reset. The slice's
+The first condition follows from the credit loop. Every sender of the
+cluster counts a credit at the edge ending the cycle in which it arrives,
+decides to send in the next cycle and registers its valid and flit, so a
+credit returned in cycle c is spent by a flit at the pins in cycle c + 2.
+A credit that the partner returns by cycle t + 4 for a flit at its pins in
+cycle t is therefore spent again in cycle t + 6. A loop of 6 cycles needs 6
+credits, so the partner must return at least 6 after reset. The slice's
 own receivers close the loop sooner. A flit at the mesh request pins in
 cycle t enters P1 in cycle t + 1, and its credit is asserted in cycle
 t + 3. The 8-entry ingress queue therefore covers a loop of 4 cycles with 4
 cycles to spare for the mesh stop's own registers.
 
 The second condition follows from the tracker. A request at the slice's
-input pins in cycle t is admitted with a reserved entry in cycle t + 1 and
-is at the output pins in cycle t + 5. With R the round trip from the
-slice's request output pins to its response input pins, the response is at
-the pins in cycle t + 5 + R, is at its queue head in cycle t + 6 + R and
-frees its entry when it leaves in that cycle at the earliest. An entry is
-therefore held for R + 6 cycles. At one request per cycle with an ordered
-share f, f x (R + 6) entries are held on average, and no more than 32
-exist. All ordered requests allow a round trip of up to 26 cycles. A
-60-cycle round trip allows an ordered share of at most 32 / 66 = 48%.
+input pins in cycle t is admitted in that cycle, which reserves its entry,
+enters P1 in cycle t + 1 and is at the output pins in cycle t + 5. With R
+the round trip from the slice's request output pins to its response input
+pins, the response is at the pins in cycle t + 5 + R, is at its queue head
+in cycle t + 6 + R and leaves in that cycle at the earliest. Its entry
+counts as free from cycle t + 7 + R (section 4.1), so each ordered request
+keeps one entry from R + 7 admission decisions, its own included. At one
+request per cycle with an ordered share f, f x (R + 7) entries are held on
+average, and no more than 32 exist. All ordered requests allow a round trip
+of up to 25 cycles. A 60-cycle round trip allows an ordered share of at
+most 32 / 67 = 47.8%.
 
 The third condition follows from the spine. Each bottom request link
 carries one flit per cycle for all four slices. When each slice sends 3 of
@@ -526,18 +537,21 @@ code      output     10 bits, from the sensor's own oscillator, asynchronous
 done      output     asynchronous, rises when ``code`` is valid
 ========  =========  =====================================================
 
-A conversion starts at a rising edge of ``clk`` at which ``start`` is 1 and no
-conversion is running. When it ends, ``done`` rises, and ``code`` and ``done``
-are held for 50 ns. A higher code means a higher temperature.
+A conversion starts at a rising edge of ``clk`` at which ``start`` is 1 and
+the sensor is idle. When it ends, ``done`` rises, and ``code`` and ``done``
+are held for 50 ns. A ``start`` during a conversion or during that hold is
+ignored. A higher code means a higher temperature.
 
 7.2 Slice sensor interface
 --------------------------
 
-``sad_sensor_if`` retimes ``sns_start`` and ``sns_trim`` in ``clk_sns`` flops next
-to the macro. It synchronizes ``done`` into ``clk`` with a two-flop
-synchronizer (``sad_sync``), captures ``code`` on the rising edge of the
-synchronized ``done`` and presents it on ``sns_code[9:0]`` with a one-cycle
-``sns_valid`` pulse.
+``sad_sensor_if`` retimes ``sns_start`` and ``sns_trim`` in ``clk_sns``
+flops next to the macro. The sensor's ``start`` pin is the start flop gated
+by ``start_armed``, a ``clk`` flop that reset clears (section 8.2). The
+interface synchronizes ``done`` into ``clk`` with a two-flop synchronizer
+(``sad_sync``), captures ``code`` on the rising edge of the synchronized
+``done`` and presents it on ``sns_code[9:0]`` with a one-cycle ``sns_valid``
+pulse.
 
 The capture edge comes two to four ``clk`` cycles (at most 3.6 ns) after
 ``done`` rises, the fourth being a cycle of metastable settling. This is well
@@ -549,14 +563,29 @@ captured.
 
 ``sad_sensor_readout`` starts all four sensors once per programmed period
 while enabled, the first time one full period after reset. A period of 0
-acts as 1, and a write of the period restarts its count. ``sns_start``
-changes one ``clk`` cycle after a rising edge of ``clk_sns`` and is held at 1
-for exactly one ``clk_sns`` period (8 ``clk`` cycles), so each slice's
-``clk_sns`` flop samples it exactly once, with 7 cycles of setup and 1 of
-hold. The readout then waits for each slice's ``sns_valid`` until the programmed timeout. A
-slice that gives no reading in time is marked as not fresh. A ``sns_valid``
-outside this window is ignored, so the readout ignores a ``done`` that it did
-not start.
+acts as 1, and a write of the period restarts its count. After a write of
+the period P the first start follows the P-th ``clk_sns`` edge after the
+write, so the first interval is P - 1 to P ``clk_sns`` cycles. A measurement
+starts in the cycle in which ``sns_start`` rises. ``sns_start`` changes one
+``clk`` cycle after a rising edge of ``clk_sns`` and is held at 1 for exactly
+one ``clk_sns`` period (8 ``clk`` cycles), so each slice's ``clk_sns`` flop
+samples it exactly once, with 7 cycles of setup and 1 of hold. The readout
+then waits for each slice's ``sns_valid`` until the programmed timeout. A
+slice that gives no reading in time is marked as not fresh. A timeout of 0
+ends each measurement in its first cycle with no reading, so every slice is
+not fresh and over. A ``sns_valid`` outside this window is ignored, so the
+readout ignores a ``done`` that it did not start.
+
+A start that falls due during a measurement follows the first ``clk_sns``
+edge after that measurement ends, and the period count restarts there. Every
+conversion begins at the second ``clk_sns`` edge after ``sns_start`` rises,
+so each start finds the sensor idle only while the period is longer than the
+time from ``start`` to ``done`` and the 50 ns hold together. The testbench's
+sensor model raises ``done`` 201 ns after a start (integration notes,
+section 2.3), which gives a least period of 35 ``clk_sns`` cycles
+(254.5 ns). Shorter periods are not supported, because a start can then
+reach a sensor that is still converting or holding its code, and that
+measurement gets no reading, which sets ``over`` and ``throttle``.
 
 At the end of each measurement (all four read, or the timeout) the readout
 first updates a held bit ``hot`` for each slice: a reading at or above the
@@ -601,14 +630,15 @@ Clock        Source                                          func      shift
 sensor osc   inside ``sad_thermal_sensor``                   async     unused
 ===========  ==============================================  ========  ========
 
-``clk_sns`` rises with every eighth rising edge of ``clk``, and paths between
-the two clocks are timed as synchronous. Counting the first cycle after
-reset as cycle 0, ``clk_sns`` rises at the ``clk`` edge that ends cycle 3 and
-every 8 cycles after it, and is high for 4 cycles. In ``shift`` (``test_mode`` = 1) the
-divider's test mux selects ``clk``, so ``clk_sns`` has the period and phase of
-``clk``. Each slice receives ``clk`` and ``clk_sns`` as input ports on its inner
-edge. Its sensor ports ``sns_start``, ``sns_trim``, ``sns_code`` and ``sns_valid``
-are in the ``clk`` domain, and only the flops next to the macro run on
+``clk_sns`` rises with every eighth rising edge of ``clk``, and paths
+between the two clocks are timed as synchronous. Counting the top's first
+cycle out of reset as cycle 0 (section 8.2), ``clk_sns`` rises at the
+``clk`` edge that ends cycle 3 and every 8 cycles after it, and is high for
+4 cycles. In ``shift`` (``test_mode`` = 1) the divider's test mux selects
+``clk``, so ``clk_sns`` has the period and phase of ``clk``. Each slice
+receives ``clk`` and ``clk_sns`` as input ports on its inner edge. Its
+sensor ports ``sns_start``, ``sns_trim``, ``sns_code`` and ``sns_valid`` are
+in the ``clk`` domain, and only the flops next to the macro run on
 ``clk_sns``.
 
 The sensor's ``code`` and ``done`` are asynchronous to both clocks. ``done``
@@ -643,13 +673,17 @@ ASAP7 scan flop has one.
   power-on state. ``sad_clock_gate`` enables its clock while reset is
   asserted.
 * The sensor's oscillator has no reset and keeps running through a core
-  reset. A ``done`` that follows a reset is ignored by the readout.
+  reset. A ``done`` that rises during reset gives no reading.
 
 The top distributes the synchronized reset to its own logic and to the four
-slices through registers of equal depth, so all of the cluster's logic
-leaves reset in the same cycle. Counting the first cycle out of reset as
-cycle 0, a receiver with 8 entries asserts its credit output in cycles 17
-to 24.
+slices through registers of equal depth. Each slice registers it once more
+at its pin, so the slices' logic enters and leaves reset one cycle after the
+top's own. Counting each level's first cycle out of reset as its cycle 0, a
+receiver with 8 entries asserts its credit output in cycles 17 to 24.
+Counting the cycle in which ``rst_n`` rises at the cluster pin as cycle 0,
+the top's ``spn_xc_rsp_crd`` and ``spn_rs_rsp_crd`` are asserted in cycles 20
+to 27 and every slice's ``msh<k>_req_crd`` and ``mc<k>_rsp_crd`` in cycles 21
+to 28.
 
 The credit wait is longer than the skew so that no credit reaches a sender
 that is still in reset. A sender's counter is held at zero during reset,
@@ -660,16 +694,24 @@ A sender that leaves reset first holds no credits and sends nothing until
 the receiver's credits arrive.
 
 The ``clk_sns`` flops of each slice (the sensor's ``start`` and ``trim``) have
-no reset. They load the readout's reset values (``sns_start`` 0, trim 0x80)
-at the first ``clk_sns`` edge after reset, the ``clk`` edge that ends cycle
-3 after it (section 8.1). The sensor samples its ``start`` pin at that same edge, so a ``start``
-left at 1 by a reset in mid-conversion can begin one conversion there. Its
-``done`` is one that the readout did not start, so it is ignored, and it has
-ended long before the readout's first start, which comes one full period
-after reset. A divider cleared in the first reset cycle only, with
-``clk_sns`` running for the rest of reset, cannot be built so that it leaves
-a power-on reset in a known phase, because its first reset cycle cannot be
-told from an unknown state; the four-state reset simulation showed it.
+no reset and keep their values through reset, since ``clk_sns`` stops in
+it. They load the readout's values at the first ``clk_sns`` edge after
+reset, the ``clk`` edge that ends the top's cycle 3 (section 8.1), where
+``sns_start`` is still 0 because the readout raises it only in the cycle
+after a ``clk_sns`` edge. The sensor samples its ``start`` pin at that same
+edge, so the start flop alone could give it a start left from before the
+reset, or a random one after power-up. The pin is therefore the start flop
+gated by ``start_armed``, a ``clk`` flop that reset clears and that is set at
+the end of the first cycle in which the start flop reads 0, at the latest
+the cycle after that first edge. It is set before any start of the readout
+reaches the start flop. The sensor therefore sees no start before the
+readout's first after reset, whatever those flops held at reset or
+power-up, and no period or timeout written after reset lets a conversion
+that the readout did not start be taken as a reading. A divider cleared in
+the first reset cycle only, with ``clk_sns`` running for the rest of reset,
+cannot be built so that it leaves a power-on reset in a known phase,
+because its first reset cycle cannot be told from an unknown state. The
+four-state reset simulation showed it.
 
 A conversion that was running when reset was asserted completes while the
 sensor ignores the reset. Its ``done`` passes through the synchronizer,
@@ -849,11 +891,12 @@ after a write header, go to the configuration decoder instead of a slice.
 
 ``sad_cfg_decode`` takes one configuration flit per cycle. It drives the
 broadcast bus of section 6.1 to all four slices through the response and
-configuration stations, with the same number of registers to each slice,
-and sends nothing in the cycle after a commit. Writes to the readout
-registers (0x300 to 0x305) are done at the top. The slices ignore the
-address 0x305 on the broadcast bus, as they ignore every address that they
-do not decode.
+configuration stations, with the same number of registers to each slice, and
+sends nothing in the cycle after a commit. In that cycle only a
+configuration flit at the head of the XC response queue waits, and an XC
+response there leaves as usual. Writes to the readout registers (0x300 to
+0x305) are done at the top. The slices ignore the address 0x305 on the
+broadcast bus, as they ignore every address that they do not decode.
 
 11 Port budgets
 ===============
