@@ -21,10 +21,10 @@ and flat timing holds every path and slice budget (sections 3.2 and 5).
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
 =====================  ======================================================  ===========================================
-Netlist                ``build/sad_cluster/14_patch.v``                        ``build/sad_slice/6_final.v``
+Netlist                ``build/sad_cluster/9_eco.v``                           ``build/sad_slice/6_final.v``
 Abstract LEF           ``build/sad_cluster/sad_cluster.lef``                   ``build/sad_slice/sad_slice.lef``
 Liberty (SS, TT, FF)   ``build/sad_cluster/sad_cluster_{ss,tt,ff}.lib``        ``build/sad_slice/sad_slice_{ss,tt,ff}.lib``
-GDS                    ``build/sad_cluster/14_patch.gds``                      ``build/sad_slice/6_final.gds``
+GDS                    ``build/sad_cluster/9_eco.gds``                         ``build/sad_slice/6_final.gds``
 SPEF                   sign-off output, ``parasitics/CORNER.spef``             sign-off output, ``parasitics/CORNER.spef``
 SDC                    stand-alone files of the hand-off folder (section 8)    ``constraints/sad_slice_{func,shift}.sdc``
 =====================  ======================================================  ===========================================
@@ -513,41 +513,32 @@ bit, a reading below the release level clears it, and a missed reading
 keeps it. A slice is over when it gave no reading or its held bit is set,
 and ``throttle`` and the telemetry packet's ``over`` field follow from
 that as in release 1.0 (block specification, section 7.3). With both
-levels at their reset values the behaviour is release 1.0's. Nothing
-changes at the ports: the slices see a write of 0x305 on the broadcast
-bus and ignore it, and the slice and its views are release 1.0's, byte
-for byte.
+levels at their reset values the behaviour is release 1.0's. The slices
+see a write of 0x305 on the broadcast bus and ignore it.
 
-9.2 ECO on the release 1.0 layout
----------------------------------
+9.2 Sensor start after reset
+----------------------------
 
-The cluster of release 1.1 is release 1.0's routed cluster with the new
-logic patched in, not a new place and route. ``make`` rebuilds release
-1.0 from its last commit (``8c26549``, the design of the release commit
-``083b7ee``), taken from the repository's history into
-``build/base``, and compares its netlists, DEF and SPEF with release
-1.0's digests (``runs/release_1.0.sha256``). The patch then takes the
-cones of the new and changed registers from the 1.1 synthesis into that
-database. The following table gives the stages.
+Each slice's sensor interface gates the sensor's ``start`` pin with
+``start_armed``, a ``clk`` flop that reset clears (block specification,
+section 8.2). The sensor therefore begins no conversion at the first
+``clk_sns`` edge after reset from a start flop that kept its value through
+reset, and the first reading after reset always comes from a measurement
+that the readout started, with the trim in its register. The slice gains
+two flops and a gate, and its ports, outline and pins are unchanged.
 
-==================  ======================================================================
-Stage               What it does
-==================  ======================================================================
-``10_patch``        new registers (release level, held bits) and the gates of every new
-                    or changed register's cone added with the prefix ``eco11_``, the
-                    release 1.0 gates left without loads removed, new cells placed and
-                    legalised beside their loads with every base cell locked, new
-                    registers clocked and scan-enabled from the nearest base register's
-                    leaf nets and stitched into the nearest chain; the netlist is read
-                    back into Yosys
-``11_patch_shift``  hold repair in ``shift`` at FF, base cells unchanged in size
-``12_patch_func``   slew, setup and hold repair in ``func`` at SS and FF
-``13_patch_route``  route of the nets whose pins changed, every other routed net held as
-                    fixed shapes
-``14_patch``        fill, database, DEF, netlist and extraction, netlist read back
-==================  ======================================================================
+9.3 Layout
+----------
 
-The hand-off views of section 1 are those of ``14_patch`` for the
-cluster. The new registers lengthen one chain at the top (section 8.3 of
-the block specification) by 14 flops; the scan shift simulation traces
-every chain from the netlist.
+Both levels of release 1.1 are laid out from their RTL by the flow of
+release 1.0, since the slice changes. The cluster hands on its ECO stage
+(``9_eco``) as in release 1.0. The functional ECO of the release 1.1 plan,
+which patched the throttle release level into release 1.0's routed
+cluster (run r41), is not part of the build. Its scripts stay in the
+repository (``mk/base.mk``, ``mk/patch.mk``, ``flow/lib/patch*``,
+``flow/lib/eco_json.tcl``, ``flow/lib/eco_patch.py``,
+``flow/lib/route_freeze.py``, ``scripts/base_compare.sh``,
+``scripts/gds_xor.py``, ``scripts/write_frozen.sh``,
+``signoff/sad_cluster_frozen.toml``, ``tests/cases/readback_duplicate.sh``
+and the digests of release 1.0, ``runs/release_1.0.sha256``) and run at
+commit ``5598765``.
