@@ -70,7 +70,7 @@
    "+test=tracker_full",
    "+test=sensor",
    "+test=release",
-   "+test=reset",
+   "+test=reset +verilator+rand+reset+2",
    "+test=reset_skew",
    "+test=backpressure",
    "+test=config_framing",

@@ -74,7 +74,7 @@
    "+test=xc_saturate",
    "+test=tracker_full",
    "+test=sensor",
-   "+test=reset",
+   "+test=reset +verilator+rand+reset+2",
    "+test=reset_skew",
    "+test=backpressure",
    "+test=config_framing",

@@ -2157,7 +2157,9 @@ module sad_cluster_tb;
     traffic(1'b1);
   endtask
 
+  // The power-up case of run_stale_start needs the run's first reset
   task automatic run_reset();
+    run_stale_start();
     setup();
     mixed_traffic();
     tick(400);
@@ -2220,6 +2222,182 @@ module sad_cluster_tb;
       tick(200);
       drain();
     end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Sensor start left from before a reset
+  // ------------------------------------------------------------------------
+
+  // Each reset meets a measurement at trim 0x20 that the readout has just
+  // started, with rst_n falling in one cycle of a sweep across the sensor's
+  // sampling edge. A new trim and a period of 1 or 0 are written as soon as
+  // the reset ends, so the readout starts while a conversion begun by the
+  // old start would still be running.
+  localparam int       STALE_TIMEOUT  = 60;
+  localparam bit [7:0] STALE_TRIM     = 8'h20;
+  localparam int       STALE_TRIP     = 250;
+  localparam int       STALE_RESET    = 16;
+  localparam int       STALE_SETTLE   = 100;
+
+  // 40 clk_sns cycles leave the sensor idle again (200 ns conversion and
+  // 50 ns hold) before the next start
+  localparam int       STALE_PERIOD   = 40;
+
+  // The sampling edge is placed from the packet by the latencies above,
+  // which can put it up to 8 cycles early, so the sweep reaches further
+  // after it
+  localparam int       STALE_FIRST    = -10;
+  localparam int       STALE_LAST     = 14;
+
+  // A conversion begun by a clk_sns edge at power-up, before the cluster's
+  // logic is in reset, ends with its hold inside a reset this long
+  localparam int       POWER_UP_RESET = 320;
+
+  typedef enum {
+    STALE_NEW_TRIM,
+    STALE_RUNNING,
+    STALE_WRONG
+  } stale_outcome_e;
+
+  longint stale_edge;
+  longint stale_packet;
+
+  // Cycles from a sensor's sampling edge to the telemetry packet, when
+  // every slice reads at once (see the sensor clock phase above)
+  function automatic int start_to_packet();
+    return 1 + int'($floor(real'(sad_sensor_env_pkg::conversion_ns + 1) / period_ns)) + 3 + READOUT_LATENCY;
+  endfunction
+
+  // A measurement at the old trim. The readout's next start is due one
+  // period later, and so is its packet.
+  task automatic stale_arm(string phase);
+    push_write(CFG_TRIM, 64'(STALE_TRIM));
+    push_write(CFG_TIMEOUT, 64'(STALE_TIMEOUT));
+    push_write(CFG_PERIOD, 64'(STALE_PERIOD));
+    push_write(CFG_CONTROL, 64'd3);
+    expect_packet($sformatf("%s, before reset", phase), 4'b1111, 0, 0);
+    check_packet_phase($sformatf("%s, before reset", phase), last_packet_cycle);
+    stale_packet = last_packet_cycle + STALE_PERIOD * CLK_SNS_RATIO;
+    stale_edge   = stale_packet - start_to_packet();
+  endtask
+
+  // First measurement after a reset. A slice reports the trim written after
+  // the reset or gives no reading. The old trim is taken only from the
+  // conversion that the readout started before the reset, whose packet
+  // comes exactly at old_packet.
+  task automatic stale_first(string phase, int period_value, bit [7:0] trim_value, longint old_packet,
+                             output stale_outcome_e outcome);
+    bit [REQ_W-1:0]  flit;
+    bit [REQ_W-1:0]  want;
+    bit [REQ_W-1:0]  mask;
+    bit [CODE_W-1:0] code [4];
+    bit [3:0]        fresh;
+    bit [3:0]        over;
+    bit              running;
+    longint          seen_at;
+    longint          throttle_rise;
+    int              waited;
+
+    push_write(CFG_TRIM, 64'(trim_value));
+    push_write(CFG_TIMEOUT, 64'(STALE_TIMEOUT));
+    push_write(CFG_PERIOD, 64'(period_value));
+    push_write(CFG_TRIP, 64'(STALE_TRIP));
+    throttle_rise = -1;
+    for (waited = 0; waited < STALE_SETTLE; waited++) begin
+      if (throttle !== 1'b0 && throttle_rise < 0) begin
+        throttle_rise = cycle;
+      end
+      tick();
+    end
+    if (config_queue.size() != 0) begin
+      fail($sformatf("%s: configuration not taken within %0d cycles", phase, STALE_SETTLE));
+    end
+
+    // The readout has started by now. Disabling it keeps this measurement
+    // the only one.
+    push_write(CFG_CONTROL, 64'd2);
+    waited = 0;
+    while (telemetry_flits.size() == 0 && waited < (STALE_TIMEOUT + 4) * CLK_SNS_RATIO) begin
+      if (throttle !== 1'b0 && throttle_rise < 0) begin
+        throttle_rise = cycle;
+      end
+      tick();
+      waited++;
+    end
+    wait_packet(1, flit, seen_at);
+
+    // Expected packet, then throttle, which may change up to the readout's
+    // latency before the packet
+    fresh   = flit[43:40];
+    running = (seen_at == old_packet);
+    for (int k = 0; k < 4; k++) begin
+      code[k] = sensor_code(sad_sensor_env_pkg::temperature_code[k], running ? STALE_TRIM : config_model.trim);
+    end
+    over      = config_model.measurement_end(code, fresh);
+    last_over = over;
+    want      = telemetry_flit(code, fresh, over, 8'd0);
+    mask      = telemetry_mask(fresh);
+    tick(8);
+    if (throttle_rise >= 0 && throttle_rise < seen_at - READOUT_LATENCY) begin
+      fail($sformatf("%s: throttle rose in cycle %0d after reset, before the measurement ended", phase,
+                     throttle_rise - (first_credit_cycle - CREDIT_FIRST)));
+    end
+    outcome = running ? STALE_RUNNING : STALE_NEW_TRIM;
+    if ((flit & mask) != (want & mask) || throttle !== |over) begin
+      string seen_text;
+      string want_text;
+      seen_text = $sformatf("codes %0d %0d %0d %0d fresh %b over %b sequence %0d throttle %b", flit[9:0],
+                            flit[19:10], flit[29:20], flit[39:30], fresh, flit[47:44], flit[55:48], throttle);
+      want_text = $sformatf("codes %0d %0d %0d %0d (trim %02h) or no reading, over %b, throttle %b", code[0],
+                            code[1], code[2], code[3], running ? STALE_TRIM : config_model.trim, over, |over);
+      fail($sformatf("%s: %s in the packet of cycle %0d after reset; expected %s", phase, seen_text,
+                     seen_at - (first_credit_cycle - CREDIT_FIRST), want_text));
+      outcome = STALE_WRONG;
+    end
+  endtask
+
+  task automatic run_stale_start();
+    stale_outcome_e outcome;
+    stale_outcome_e first_outcome;
+    int             running_count;
+
+    watchdog_cycles = 80000;
+    sad_sensor_env_pkg::conversion_ns = 200;
+    set_codes(300, 310, 290, 320, 4'b0000);
+
+    // Power-up, with every flop at a random start value from the run's
+    // plusargs
+    reset_cluster(POWER_UP_RESET, 0, 0, 0, 0, 1'b0);
+    telemetry_gap_allowed = 1'b0;
+    stale_first("power-up, period 0", 0, TRIM_RESET, -1, outcome);
+
+    // rst_n falls in the middle of cycle stale_edge + offset. The first
+    // reset must come before the start flop can load and the last after the
+    // sensor has started, which shows that the sweep spans the window.
+    running_count = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int offset = STALE_FIRST; offset <= STALE_LAST; offset++) begin
+        string phase;
+        phase = $sformatf("period %0d, rst_n %0d cycles from the estimated sampling edge", 1 - variant, offset);
+        stale_arm(phase);
+        wait_cycle(stale_edge + offset);
+        reset_cluster(STALE_RESET, 0, 0, 0, 0, 1'b0);
+        telemetry_gap_allowed = 1'b0;
+        stale_first(phase, 1 - variant, (variant == 0) ? 8'h80 : 8'h9c, stale_packet, outcome);
+        if (offset == STALE_FIRST) begin
+          first_outcome = outcome;
+        end
+        if (outcome == STALE_RUNNING) begin
+          running_count++;
+        end
+      end
+      if (first_outcome != STALE_NEW_TRIM || outcome != STALE_RUNNING) begin
+        fail($sformatf("bench: resets %0d to %0d cycles from the estimated sampling edge miss the start window",
+                       STALE_FIRST, STALE_LAST));
+      end
+    end
+    $display("cycle %0d: %0d resets around the sampling edge, %0d readings of a conversion running at reset",
+             cycle, 2 * (STALE_LAST - STALE_FIRST + 1), running_count);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2472,6 +2650,7 @@ module sad_cluster_tb;
       "backpressure":   run_backpressure();
       "config_framing": run_config_framing();
       "error_flood":    run_error_flood();
+      "stale_start":    run_stale_start();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
