@@ -39,10 +39,10 @@ DR-3   A reset of the cluster alone        high      ``rst_n`` resets the core d
        from before the reset reaches the             receivers return their full count
        tag's new holder.                             (section 8.2).
 DR-4   ``clk_sns`` stopped in reset        medium    ``sad_clock_gate`` opens during reset.  four-state reset
-       leaves a stale ``start`` that                 The sensor's ``start`` is the start     simulation, ``reset``,
-       begins a conversion after reset,              flop gated by ``start_armed``, which    sign-off gate simulation
-       and flops behind a closed clock               reset clears and which is set once      from random starts
-       gate keep random state.                       that flop reads 0, so no stale
+       leaves a stale ``start`` that                 The sensor's ``start`` is the start     simulation, ``reset``
+       begins a conversion after reset,              flop gated by ``start_armed``, which    and ``stale_start``,
+       and flops behind a closed clock               reset clears and which is set once      sign-off gate simulation
+       gate keep random state.                       that flop reads 0, so no stale          from random starts
                                                      ``start`` reaches the sensor (section
                                                      8.2). The divider is held clear
                                                      through reset (DR-18).

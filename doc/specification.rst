@@ -707,7 +707,13 @@ the cycle after that first edge. It is set before any start of the readout
 reaches the start flop. The sensor therefore sees no start before the
 readout's first after reset, whatever those flops held at reset or
 power-up, and no period or timeout written after reset lets a conversion
-that the readout did not start be taken as a reading. A divider cleared in
+that the readout did not start be taken as a reading. The gate acts once
+the synchronized reset has reached the slice. At power-up the divider,
+these flops and ``start_armed`` are unknown until then, so the sensor can
+begin a conversion, with an unknown trim, in the cycles before the reset
+arrives. That conversion is one running when reset is asserted (below),
+and its reading can be taken by the first measurement if the reset and a
+period written right after it end before the conversion and its hold do. A divider cleared in
 the first reset cycle only, with ``clk_sns`` running for the rest of reset,
 cannot be built so that it leaves a power-on reset in a known phase,
 because its first reset cycle cannot be told from an unknown state. The
@@ -1240,7 +1246,11 @@ Run                 What it shows
                     measurement ends, telemetry off, a period of 0, slices ignoring 0x305
 ``reset``           reset in mid-traffic with the partners, a ``done`` during and right
                     after reset, credits back to full, an access in the first cycle
-                    after reset
+                    after reset; with every flop at a random value at power-up, and
+                    with reset asserted at 25 points around the sensors' sampling of a
+                    start, the period and trim written right after reset and the first
+                    packet and ``throttle`` checked for a stale code (``stale_start``,
+                    which runs alone too)
 ``reset_skew``      partners leaving reset up to 8 cycles before and after the cluster,
                     with no credit lost
 ``backpressure``    credits withheld on every outbound link, with nothing lost,
