@@ -41,11 +41,11 @@ sad_cluster_ROUTE_INPUT := 7_groute_shift
 sad_slice_ROUTE_THREADS   := 12
 sad_cluster_ROUTE_THREADS := 14
 
-# Layout that each level hands on. The slice's final stage passes
-# sign-off with nothing for the ECO stage to repair (run r32). The
-# cluster's final stage missed hold at FF on one endpoint (run r34), so it
-# hands on its ECO database (9_eco), which has a sign-off run of its own.
-sad_slice_LAYOUT   := 6_final
+# Layout that each level hands on: the ECO database (9_eco) of both. The
+# slice's final stage missed the scan_out budget by 12 ps (run r42), which
+# its ECO mends by Vt swaps in place, and the cluster's missed hold at FF
+# on one endpoint (run r34).
+sad_slice_LAYOUT   := 9_eco
 sad_cluster_LAYOUT := 9_eco
 SLICE_LAYOUT       := $(BUILD)/sad_slice/$(sad_slice_LAYOUT)
 CLUSTER_LAYOUT     := $(BUILD)/sad_cluster/$(sad_cluster_LAYOUT)

@@ -30,7 +30,7 @@ sdc  = ["constraints/sad_cluster_shift.sdc"]
 [[macro]]
 name  = "sad_slice"
 lef   = "build/sad_slice/sad_slice.lef"
-gds   = "build/sad_slice/6_final.gds"
+gds   = "build/sad_slice/9_eco.gds"
 lib   = { slow = "build/sad_slice/sad_slice_ss.lib", typical = "build/sad_slice/sad_slice_tt.lib", fast = "build/sad_slice/sad_slice_ff.lib" }
 
 [[macro]]

@@ -11,8 +11,8 @@ related_clocks = [["clk", "clk_sns"]]
 
 [files]
 synth = "build/sad_slice/1_synth.v"
-odb   = "build/sad_slice/6_final.odb"
-gds   = "build/sad_slice/6_final.gds"
+odb   = "build/sad_slice/9_eco.odb"
+gds   = "build/sad_slice/9_eco.gds"
 
 # Modes
 [[mode]]

@@ -86,8 +86,11 @@ proc unroute_changed {snapshot} {
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
+        if {[dict exists $cells $name]} {
+            lassign [dict get $cells $name] location master
+            if {$location eq [$inst getLocation] && [vt_twin $master] eq [vt_twin [[$inst getMaster] getName]]} {
+                continue
+            }
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -117,4 +120,40 @@ proc start_global_routes {congestion_report} {
     }
     global_route -congestion_iterations 100 -congestion_report_file $congestion_report
     global_route -start_incremental
+}
+
+# ==========================================================================
+# Vt swaps on routed paths
+# ==========================================================================
+
+# A kit cell's name without its Vt flavour. The flavours of one cell differ
+# only in their implant layers, so a swap in place keeps every wire.
+proc vt_twin {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t} twin
+    return $twin
+}
+
+# Every LVT cell on the worst path to each endpoint that misses setup takes
+# its SLVT twin. repair_timing's Vt swap passes over registers, and a scan
+# chain can end on a port register whose own clock-to-output is most of the
+# miss. Returns the number of cells swapped.
+proc swap_path_vt {margin} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port]} {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set master [[$inst getMaster] getName]
+                if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast_master]} {
+                    puts "ECO: [$inst getName] $master to $fast_master"
+                    $inst swapMaster [$db findMaster $fast_master]
+                    incr swapped
+                }
+            }
+        }
+    }
+    return $swapped
 }
