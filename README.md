@@ -38,23 +38,18 @@ cell and its net, fixed in `083b7ee` (`runs/r39_release_names.rst`).
 DRC passed at the default windows and at seeds 2 and 3 at both levels
 (slice r32, cluster r40).
 
-**Release 1.1** (the throttle release level, register 0x305) is made as
-a functional ECO on release 1.0's cluster (integration notes, section 9)
-and is **not signed off yet**. Its first release run, r41
-(`runs/r41_release_1_1.rst`), rebuilt release 1.0 from its commit into
-`build/base` with every netlist, DEF and SPEF digest equal to release
-1.0's (`runs/release_1.0.sha256`), kept the slice as release 1.0's by
-source and by result (slice SIGNOFF PASS), and patched the cluster: 351
-cells added, 71 removed, none resized or moved, 592 nets rerouted. The
-patched cluster passed 27 of its 30 sign-off checks, `frozen`, `equiv`
-and `rtl` among them, with setup +28.1 ps and hold +3.5 ps at FF, and
-failed `routing`, `drc` and `lvs` on 53 violations and 2 shorts of the
-patch's route beside the readout, which stand in `signoff/pending`.
-Flat timing of both levels, the scan shift simulation (longest chain
-3,184 flops) and the reset simulation passed on the patched database,
-with every slice budget held (`spn_req_vld` 729.0 ps against 745 ps).
-Release 1.0 stays buildable from its commit, and its figures below are
-r40's.
+**Release 1.1** adds the throttle release level (register 0x305) at the
+top and a start gate in each slice's sensor interface, so that no start
+left in the sensor's unreset flops reaches it after reset (integration
+notes, section 9). Both levels are laid out again from the RTL by release
+1.0's flow (run r42, `runs/r42_release_1_1.rst`), and both hand on their
+ECO stage. **Release 1.1 is not signed off yet**: the slice gives SIGNOFF
+PASS (28 checks, setup +4.2 ps, hold +8.1 ps at FF) and passes its scan
+shift, floorplan and sensor drop checks; the cluster's run is the next
+step. The functional ECO of the release 1.1 plan, which patched the
+throttle release level into release 1.0's routed cluster, is not part of
+the build; its scripts stay in the tree and run at commit `5598765` (run
+r41, which left 53 routing violations and 2 shorts in the patch's route).
 
 **RTL freeze** is declared at commit `c8d0548`. From then on every RTL
 change cites a report, a review finding or a failing test; the last are
@@ -65,33 +60,35 @@ checks' reset condition (r14).
 
 The figures come from the runs named in the last column (records in
 `runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
-`813d3c0`, and for the release run r40 at commit `083b7ee`. "Sign-off"
+`813d3c0`, for the release run r40 of release 1.0 at commit `083b7ee`,
+and for r42 of release 1.1 at the commits its record names. Rows of r40
+are release 1.0's cluster until release 1.1's cluster has run. "Sign-off"
 marks a figure of the sign-off command's own run, with parasitics that it
 extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 909 ps at SS | setup slack +2.3 ps (sign-off) | r32 |
-| Hold, slice | SS and FF | +30.2 ps at SS, +8.2 ps at FF (sign-off) | r32 |
+| Core clock, slice | 909 ps at SS | setup slack +4.2 ps (sign-off) | r42 |
+| Hold, slice | SS and FF | +8.1 ps, the worst of both corners (sign-off) | r42 |
 | Core clock, cluster | 909 ps at SS | setup slack +27.5 ps (sign-off) | r40 |
 | Hold, cluster | SS and FF | +18.8 ps at SS, +3.5 ps at FF in `func` and in `shift` (sign-off) | r40 |
 | Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,071.8 ps (cluster, r40) at SS; hold as in `func` (sign-off) | r32, r40 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
-| Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.9% routed | r32 |
+| Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r42 |
 | Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r40 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
 | SLVT share | at most 35% | 1.3% of cells in the slice, 1.5% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r40 |
-| Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r32 |
+| Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r42 |
 | Static IR drop, cluster | 2.0% per rail | 0.92% VDD, 0.89% VSS (sign-off, each slice one load) | r40 |
-| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r32 |
+| Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r42 |
 | Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r40 |
 | Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r40 |
 | Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r40 |
-| Slice size | 25,000 cells | 25,299 cells at `NUM_RULES` 18 (sign-off's count) | r32 |
+| Slice size | 25,000 cells | 25,409 cells at `NUM_RULES` 18 (sign-off's count) | r42 |
 | Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r40 |
-| Power | | slice 26.44 mW (r32), cluster 112.7 mW (r40) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r32, r40 |
+| Power | | slice 26.31 mW (r42), cluster 112.7 mW (r40) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42, r40 |
 | Flat timing | no violation, both modes, SS and FF | setup +17.5 ps at SS in `func` and +854.2 ps in `shift`; hold +18.8 ps at SS and +3.5 ps at FF in both modes; every slice budget held (`spn_req_vld` 728.6 ps against 745 ps) | r40 |
 | Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks, 30 with the release bars), lock compared, from the clean checkout | r40 |
 
@@ -161,32 +158,32 @@ Open, each with its cause in the run named:
   identical inputs. Every rerun of that stage since, at 8 and at 1 thread,
   repeated its input's database to the byte (four on r37, one on r39), so
   the cause is not known (r36 record, section 4);
-* release 1.1's patched cluster fails `routing`, `drc` and `lvs` (r41):
-  the route holds every release 1.0 wire as a fixed shape, which the
-  router checks by special-net rules only, so 53 corner-spacing,
-  end-of-line and short violations remain between new and held wires,
-  and one new register lies under a held wire. The router's own check on
-  the released database, opening the held nets that it names, is the next
-  step and is not yet written;
-* release 1.1's ECO adds 351 cells against the plan's 150, since no gate
-  is shared with the base after shared gates failed `equiv` (r41);
+* the sensor start gate acts once the synchronized reset reaches the
+  slice. At power-up the sensor can begin a conversion with an unknown
+  trim in the cycles before that, and its reading can reach the first
+  measurement if the power-up reset and a period written right after it
+  end before the conversion does (block specification, section 8.2);
+  the bench's power-up reset is 320 cycles long for that reason;
+* the testbench's telemetry latency (9 cycles from the last `sns_valid`
+  at the slice pins to the packet at the XC pins, specification section
+  7.3) is checked only modulo 8, and one trace read 3 cycles; this was
+  not looked into;
 * the hand-off SDC check ran on the 1.0 base only, and release 1.1 has no
   hand-off folder yet;
-* release 1.0's own ECO stage reroutes every signal net from global
-  routes when it changes the netlist (r16, r25, r32); in r40 it found
-  nothing to repair at either mode and took 104 s;
+* the ECO stage reroutes every signal net from global routes when it
+  changes the netlist (r16, r25, r32); in r42 the slice's 7 hold buffers
+  took it 4,767 s on 12 threads;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
 * one slice mutant survives: the parking SRAM written on the falling
   edge of its clock. No entry is read in the cycle in which it is parked,
   so it changes nothing that the specification defines;
-* two branches at the cluster are not reached: the reset synchronizer's
+* one branch at the cluster is not reached: the reset synchronizer's
   test-mode bypass (the bench holds `test_mode` at 0; the scan shift
-  simulation uses it) and `sad_tracker.sv` line 326; the readout period
-  of 0 is reached since the bench run `release`;
-* one cluster mutant survives in r41's draw: the readout's `!finish` in
-  the code capture stuck at 1, which keeps a reading of the measurement's
+  simulation uses it);
+* one cluster mutant survives (r41's draw and the checks of r42's
+  commits): the readout's `!finish` in the code capture stuck at 1, which keeps a reading of the measurement's
   last cycle that nothing reads before the next launch clears it.
 
 ## Tools
