@@ -99,3 +99,12 @@ and the sensor's drop (0.137% VDD, 0.150% VSS).
 
 The slice's detailed route took 4,513 s on 12 threads, against 1,844 s
 in r39, with simulations and CI beside it for most of its time.
+
+3 The cluster
+=============
+
+The cluster was laid out from its RTL against the slice's ECO views. Its
+global route stage balanced the slices' clock pins as before and ended
+with setup +3.1 ps at SS and hold +5.0 ps at FF on global routes (flow
+figures), no overflow and 25,739 cells of its own (2,155 s; the clock
+stage 814 s). Its detailed route started at 21:12 on 14 threads.
