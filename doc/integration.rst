@@ -13,10 +13,10 @@ Mendoza-SAD Integration Notes
 The cluster is delivered as one hard block. The following table lists its
 views and the slice's, all built by ``make`` from the repository into
 ``build/``. Each level's views are written from the database that it hands
-on: the slice's final stage and the cluster's ECO stage, as the release
-run r40 of release 1.0 built them from a clean checkout of commit
-``083b7ee`` (its slice is r32's, bit for bit). Both levels pass sign-off,
-and flat timing holds every path and slice budget (sections 3.2 and 5).
+on, its ECO stage (``9_eco``). Release 1.0's views (run r40, commit
+``083b7ee``) pass sign-off at both levels, with flat timing holding every
+path and slice budget (sections 3.2 and 5). Of release 1.1's (run r42)
+the slice passes sign-off and the cluster has not yet been signed off.
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
