@@ -202,7 +202,7 @@ the ASAP7 kit with its fakeregfile macros in place (`$FLOW_HOME`,
 | `make slice` | the slice from synthesis to GDS, its pictures and its views |
 | `make cluster` | the cluster from synthesis to GDS with the slice's GDS merged, its pictures and its views |
 | `make sad_slice-place` | one stage (also `-synth`, `-floorplan`, `-scan`, `-pdn`, `-repair`, `-clock`, `-groute`, `-route`, `-final`, and the same for `sad_cluster`) |
-| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); the cluster hands on its ECO database (r34; by make from a clean checkout in r37) |
+| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); both levels hand on their ECO database (the cluster since r34, the slice since r42, whose setup repair swaps Vt in place) |
 | `make sad_slice-clock`, `make sad_slice-route` | the stage and its report of the scan shift mode (`6_clock_shift.rpt`, `8_route_shift.rpt`), timed with the sign-off SDC of `shift` (the same for `sad_cluster`) |
 | `make bumps`, `make check-bumps` | write the cluster's bump map into its sign-off configuration, or check that the committed map is this grid's |
 | `make model` | the Murphi models of the tracker |
