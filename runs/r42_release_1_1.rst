@@ -107,4 +107,10 @@ The cluster was laid out from its RTL against the slice's ECO views. Its
 global route stage balanced the slices' clock pins as before and ended
 with setup +3.1 ps at SS and hold +5.0 ps at FF on global routes (flow
 figures), no overflow and 25,739 cells of its own (2,155 s; the clock
-stage 814 s). Its detailed route started at 21:12 on 14 threads.
+stage 814 s). Its detailed route runs on 14 threads. After its first
+pass it had 7,269 violations and after the second 6,344 at 60%, about
+twice r40's time for the same passes. Its final, ECO and view stages,
+the cluster's sign-off run, flat timing and the cluster's own checks
+(scan shift and reset simulations, floorplan, Vt, sensor grid, instances)
+had not run when this record was written, and neither had the release
+bars (``signoff run --release``) or ``make handoff`` of release 1.1.
