@@ -107,10 +107,28 @@ The cluster was laid out from its RTL against the slice's ECO views. Its
 global route stage balanced the slices' clock pins as before and ended
 with setup +3.1 ps at SS and hold +5.0 ps at FF on global routes (flow
 figures), no overflow and 25,739 cells of its own (2,155 s; the clock
-stage 814 s). Its detailed route runs on 14 threads. After its first
-pass it had 7,269 violations and after the second 6,344 at 60%, about
-twice r40's time for the same passes. Its final, ECO and view stages,
-the cluster's sign-off run, flat timing and the cluster's own checks
-(scan shift and reset simulations, floorplan, Vt, sensor grid, instances)
-had not run when this record was written, and neither had the release
-bars (``signoff run --release``) or ``make handoff`` of release 1.1.
+stage 814 s). Its detailed route took 6,359 s on 14 threads and ended
+with 0 violations, about twice r40's time.
+
+The final stage missed setup at SS on the XC station's credit counter
+from the input ``spn_xc_req_crd`` and on one spine response register
+(flow figures, with the flow's extraction):
+
+.. code-block:: text
+
+   u_xc_station/agent_credits[1]_reg/D   1395.05  1447.89  -52.84 (VIOLATED)
+   u_xc_station/agent_credits[0]_reg/D   1389.52  1410.05  -20.53 (VIOLATED)
+   spn_rsp_flit[255]_reg/D               1330.35  1339.81   -9.46 (VIOLATED)
+   u_xc_station/agent_credits[3]_reg/D   1392.12  1393.42   -1.30 (VIOLATED)
+
+The ECO stage found nothing to repair in ``shift`` and, in ``func``,
+repaired setup to +5.7 ps on the final stage's extraction (4 cells
+resized, 2 of them by Vt), one slew miss (1 buffer) and 8 hold misses at
+FF (8 buffers, worst before +6.8 ps against its 10 ps margin). Its nets
+lost their wires, so the stage routes every signal net again from global
+routes. That route (about 80 minutes at the slice) could not end within
+the session and was stopped at its start, so the cluster's ECO database, views and GDS of release 1.1 do
+not exist yet. The cluster's sign-off run, flat timing, the cluster's own
+checks (scan shift and reset simulations, floorplan, Vt, sensor grid,
+instances), the release bars (``signoff run --release``) and ``make
+handoff`` of release 1.1 have not run.

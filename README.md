@@ -45,8 +45,11 @@ notes, section 9). Both levels are laid out again from the RTL by release
 1.0's flow (run r42, `runs/r42_release_1_1.rst`), and both hand on their
 ECO stage. **Release 1.1 is not signed off yet**: the slice gives SIGNOFF
 PASS (28 checks, setup +4.2 ps, hold +8.1 ps at FF) and passes its scan
-shift, floorplan and sensor drop checks; the cluster's run is the next
-step. The functional ECO of the release 1.1 plan, which patched the
+shift, floorplan and sensor drop checks. The cluster is routed with 0
+violations; its final stage misses setup by 52.8 ps on the XC station's
+credit counter (flow figure), which its ECO stage repaired to +5.7 ps
+before a route of every signal net that has not run yet. The cluster's
+sign-off, flat timing and its own checks are the next step. The functional ECO of the release 1.1 plan, which patched the
 throttle release level into release 1.0's routed cluster, is not part of
 the build; its scripts stay in the tree and run at commit `5598765` (run
 r41, which left 53 routing violations and 2 shorts in the patch's route).
