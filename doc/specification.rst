@@ -610,9 +610,11 @@ a reading clears ``hot`` exactly when it is below the trip level, so
 reading); the reset levels (1023 and 1023) give release 1.0's behaviour. A
 packet still waiting for the XC link when the next one is ready is replaced
 by it, and the sequence number shows the gap. A measurement that ends with
-its last reading puts its telemetry packet on the XC request pins 9 cycles
-after that reading's ``sns_valid`` at the slice pins, when nothing contends
-at the XC station.
+its last reading puts its telemetry packet on the XC request pins 3 cycles
+after the cycle in which that reading's ``sns_valid`` is high at the slice
+pins, when nothing contends at the XC station and the XC request link holds
+a credit. That is 6 cycles after the cycle in which the sensor's ``done``
+rises, counting the two-flop synchronizer and the code register.
 
 8 Clocks, resets and modes
 ==========================
