@@ -84,9 +84,11 @@ r40    both         flat timing     +17.5     --        +18.8 / +3.5    --      
 r41    sad_cluster  ECO 1.1         +28.1     0         +18.8 / +3.5    0         43     69.5%           r41_release_1_1.rst
 r42    sad_slice    global route    -16.1     -16.1     +36.5 / +15.0   0         --     58.8%           r42_release_1_1.rst
 r42    sad_slice    final           -11.9     -11.9     +34.4 / +8.4    --        --     58.8%           r42_release_1_1.rst
-r42    sad_slice    ECO, sign-off   +4.2      0         -- / +8.1       0         0      58.8%           r42_release_1_1.rst
+r42    sad_slice    ECO, sign-off   +4.2      0         +31.6 / +8.1    0         0      58.8%           r42_release_1_1.rst
 r42    sad_cluster  global route    +3.1      0         +27.4 / +5.0    0         --     69.5%           r42_release_1_1.rst
 r42    sad_cluster  final           -52.8     -84.1     +19.2 / +6.8    --        --     69.5%           r42_release_1_1.rst
+r42    sad_cluster  ECO, sign-off   +11.2     0         +20.6 / +6.3    0         0      69.5%           r42_release_1_1.rst
+r42    both         flat timing     +5.7      --        +20.6 / +6.3    --        --     --              r42_release_1_1.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by
