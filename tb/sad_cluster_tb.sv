@@ -230,7 +230,9 @@ module sad_cluster_tb;
     .rsp_crd  (spn_rs_rsp_crd)
   );
 
-  sad_credit_checker #(.PREFIX("spn_xc"), .SUFFIX("_req"), .INDEX(16), .DUT_SENDS(1'b1)) u_xc_req_check (
+  localparam int XC_REQ_LINK = 16;
+
+  sad_credit_checker #(.PREFIX("spn_xc"), .SUFFIX("_req"), .INDEX(XC_REQ_LINK), .DUT_SENDS(1'b1)) u_xc_req_check (
     .clk           (clk),
     .armed         (armed),
     .dut_quiet     (dut_quiet),
@@ -1452,18 +1454,12 @@ module sad_cluster_tb;
   // ------------------------------------------------------------------------
 
   // Cycles are counted from the first cycle of the cluster's logic out of
-  // reset, found from the first credit on msh0_req, which comes in cycle 17.
-  // clk_sns rises at the edges ending cycles 3 + 8j. sns_start changes at
-  // the edge ending 4 + 8j, the slice flop takes it at 11 + 8j and the
-  // sensor starts at 19 + 8j. done rises conversion_ns + 1 ns later, the
-  // interface captures code at the third edge after done and sns_valid is
-  // high in the next cycle. A clk_sns shifted by 4 cycles moves the packet
-  // by 4 cycles against this residue.
-  localparam int SENSOR_START_EDGE = 19;
-  localparam int CREDIT_FIRST      = 17;
-
-  // sns_valid at the slice pins to the packet at the XC pins, uncontended
-  localparam int READOUT_LATENCY   = 9;
+  // reset, found from the first credit on msh0_req. That credit is a slice
+  // output and the slices leave reset one cycle after the top, so it comes
+  // in cycle 18. clk_sns rises at the edges ending cycles 3 + 8j, and the
+  // sensors sample start only on those edges.
+  localparam int SENSOR_START_EDGE = 3;
+  localparam int CREDIT_FIRST      = 18;
 
   longint first_credit_cycle;
 
@@ -1475,31 +1471,137 @@ module sad_cluster_tb;
     end
   end
 
-  // Keep done at least 0.1 cycle clear of a clk edge, so the capture edge
-  // does not depend on the simulator's ordering
-  function automatic int packet_residue();
-    real done_ns;
-    real done_cycles;
-    int  done_cycle;
-    done_ns     = real'(SENSOR_START_EDGE + 1) * period_ns + real'(sad_sensor_env_pkg::conversion_ns + 1);
-    done_cycles = done_ns / period_ns;
-    done_cycle  = int'($floor(done_cycles));
-    if (done_cycles - real'(done_cycle) < 0.1 || done_cycles - real'(done_cycle) > 0.9) begin
-      fail($sformatf("conversion of %0d ns ends within 0.1 cycle of a clk edge", sad_sensor_env_pkg::conversion_ns));
+  // ------------------------------------------------------------------------
+  // Sensor times in clk cycles
+  // ------------------------------------------------------------------------
+
+  // The half period is rounded to the time precision, so the period is
+  // measured rather than taken from period_ns
+  realtime clock_edge_ns    = -1.0;
+  longint  clock_edge_cycle = 0;
+  realtime clock_period_ns  = 0.0;
+
+  always @(posedge clk) begin
+    if (clock_edge_ns >= 0.0) begin
+      clock_period_ns = $realtime - clock_edge_ns;
     end
-    return (done_cycle + 3 + READOUT_LATENCY) % CLK_SNS_RATIO;
+    clock_edge_ns    = $realtime;
+    clock_edge_cycle = cycle + 1;
+  end
+
+  // Cycle that holds a time, and whether the time is within the guard of
+  // the edge that starts or ends that cycle
+  localparam realtime EDGE_GUARD_NS = 0.020;
+
+  function automatic longint cycle_at(realtime when_ns, output bit near_start, output bit near_end);
+    real     position;
+    longint  whole;
+    realtime offset_ns;
+    position   = (when_ns - clock_edge_ns) / clock_period_ns;
+    whole      = longint'($floor(position));
+    offset_ns  = (position - real'(whole)) * clock_period_ns;
+    near_start = offset_ns < EDGE_GUARD_NS;
+    near_end   = clock_period_ns - offset_ns < EDGE_GUARD_NS;
+    return clock_edge_cycle + whole;
   endfunction
 
-  function automatic void check_packet_phase(string phase, longint seen_at);
-    longint since_reset;
+  // ------------------------------------------------------------------------
+  // Telemetry packet latency
+  // ------------------------------------------------------------------------
+
+  // done to sns_valid at the slice pins (synchronizer and capture
+  // register), then sns_valid to the packet at the XC request pins
+  localparam int DONE_TO_VALID   = 3;
+  localparam int READOUT_LATENCY = 3;
+
+  // Every packet with all four slices fresh is checked to the cycle from
+  // the latest done rise, unless a request flit was on the XC request pins
+  // or the link held no credit in a cycle from that done to the packet.
+  // Those packets, and packets ended by the timeout, keep the spacing
+  // checks of their runs.
+  longint xc_busy_cycle        = -1;
+  longint xc_dry_cycle         = -1;
+  longint exact_packet_cycle   = -1;
+  int     exact_packet_choices = 0;
+
+  function automatic void check_packet_cycle(longint seen_at);
+    realtime last_done_ns;
+    longint  done_cycle;
+    longint  first;
+    longint  last;
+    bit      near_start;
+    bit      near_end;
+    last_done_ns = -1.0;
+    for (int k = 0; k < 4; k++) begin
+      if (sad_sensor_env_pkg::done_rise_ns[k] > last_done_ns) begin
+        last_done_ns = sad_sensor_env_pkg::done_rise_ns[k];
+      end
+    end
+    if (last_done_ns < 0.0 || clock_period_ns <= 0.0) begin
+      return;
+    end
+    done_cycle = cycle_at(last_done_ns, near_start, near_end);
+    if (xc_busy_cycle >= done_cycle || xc_dry_cycle >= done_cycle) begin
+      return;
+    end
+
+    // done within the guard of an edge may be sampled at either side
+    first = done_cycle - longint'(near_start) + DONE_TO_VALID + READOUT_LATENCY;
+    last  = done_cycle + longint'(near_end) + DONE_TO_VALID + READOUT_LATENCY;
+    exact_packet_cycle   = seen_at;
+    exact_packet_choices = int'(last - first) + 1;
+    if (seen_at < first || seen_at > last) begin
+      fail($sformatf("telemetry packet at the XC request pins in cycle %0d, expected in cycle %0d%s (done of the last reading at %0.3f ns, in cycle %0d, period %0.3f ns)",
+                     seen_at, first, (last > first) ? $sformatf(" or %0d", last) : "", last_done_ns, done_cycle,
+                     clock_period_ns));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n || !xc_rst_n || link_count[XC_REQ_LINK] == 0) begin
+      xc_dry_cycle = cycle;
+    end
+    if (spn_xc_req_vld === 1'b1 && spn_xc_req_flit[RQ_TELEM] !== 1'b1) begin
+      xc_busy_cycle = cycle;
+    end
+    if (xc_rst_n && spn_xc_req_vld === 1'b1 && spn_xc_req_flit[RQ_TELEM] === 1'b1 &&
+        spn_xc_req_flit[43:40] === 4'b1111) begin
+      check_packet_cycle(cycle);
+    end
+  end
+
+  // The packets that a run places for the exact check must get it, with
+  // done clear of the clk edges, and every sensor must have sampled its
+  // start on a clk_sns edge of the right phase
+  function automatic void check_packet_timing(string phase, longint seen_at);
+    longint origin;
+    longint start_cycle;
+    bit     near_start;
+    bit     near_end;
+    if (exact_packet_cycle != seen_at) begin
+      fail($sformatf("bench: %s: the telemetry packet of cycle %0d met a busy or dry XC request link", phase,
+                     seen_at));
+    end else if (exact_packet_choices != 1) begin
+      fail($sformatf("bench: %s: done of the last reading within %0.3f ns of a clk edge", phase, EDGE_GUARD_NS));
+    end
     if (first_credit_cycle < 0) begin
       fail($sformatf("%s: no msh0_req credit seen after reset", phase));
       return;
     end
-    since_reset = seen_at - (first_credit_cycle - CREDIT_FIRST);
-    if (since_reset % CLK_SNS_RATIO != packet_residue()) begin
-      fail($sformatf("%s: telemetry packet in cycle %0d after reset, residue %0d modulo %0d, expected %0d",
-                     phase, since_reset, since_reset % CLK_SNS_RATIO, CLK_SNS_RATIO, packet_residue()));
+    origin = first_credit_cycle - CREDIT_FIRST;
+    for (int k = 0; k < 4; k++) begin
+      start_cycle = cycle_at(sad_sensor_env_pkg::start_edge_ns[k], near_start, near_end);
+      if (near_start) begin
+        start_cycle--;
+      end else if (!near_end) begin
+        fail($sformatf("%s: sensor %0d sampled start at %0.3f ns, off the clk edges", phase, k,
+                       sad_sensor_env_pkg::start_edge_ns[k]));
+        continue;
+      end
+      if ((start_cycle - origin) % CLK_SNS_RATIO != SENSOR_START_EDGE) begin
+        fail($sformatf("%s: sensor %0d sampled start at the edge ending cycle %0d, expected %0d modulo %0d",
+                       phase, k, start_cycle - origin, SENSOR_START_EDGE, CLK_SNS_RATIO));
+      end
     end
   endfunction
 
@@ -1597,7 +1699,10 @@ module sad_cluster_tb;
     longint seen_at;
 
     watchdog_cycles = 60000;
-    sad_sensor_env_pkg::conversion_ns = 100;
+
+    // done rises 106 ns after a clk edge, near the middle of a cycle, so
+    // the exact check of each packet takes a single cycle
+    sad_sensor_env_pkg::conversion_ns = 105;
     for (int k = 0; k < 4; k++) begin
       sad_sensor_env_pkg::temperature_code[k] = 300 + 10 * k;
       sad_sensor_env_pkg::sensor_dead[k]      = 1'b0;
@@ -1616,11 +1721,11 @@ module sad_cluster_tb;
     push_write(CFG_PERIOD, 64'(SENSOR_PERIOD));
     push_write(CFG_TIMEOUT, 64'(SENSOR_TIMEOUT));
     wait_packet(4 * period + 400, flit, seen_at);
-    check_packet_phase("first measurement", seen_at);
+    check_packet_timing("first measurement", seen_at);
     last_packet_cycle = seen_at;
     for (int n = 0; n < 3; n++) begin
       expect_packet("readout", 4'b1111, alive_low, alive_high);
-      check_packet_phase("readout", last_packet_cycle);
+      check_packet_timing("readout", last_packet_cycle);
     end
 
     // At and above the trip level
@@ -2243,11 +2348,11 @@ module sad_cluster_tb;
   // 50 ns hold) before the next start
   localparam int       STALE_PERIOD   = 40;
 
-  // The sampling edge is placed from the packet by the latencies above,
-  // which can put it up to 8 cycles early, so the sweep reaches further
-  // after it
-  localparam int       STALE_FIRST    = -10;
-  localparam int       STALE_LAST     = 14;
+  // The sampling edge is placed from the packet by the latencies above.
+  // The sweep starts before the readout raises sns_start, 15 cycles ahead
+  // of that edge, and ends after the sensor has sampled it.
+  localparam int       STALE_FIRST    = -17;
+  localparam int       STALE_LAST     = 7;
 
   // A conversion begun by a clk_sns edge at power-up, before the cluster's
   // logic is in reset, ends with its hold inside a reset this long
@@ -2265,7 +2370,8 @@ module sad_cluster_tb;
   // Cycles from a sensor's sampling edge to the telemetry packet, when
   // every slice reads at once (see the sensor clock phase above)
   function automatic int start_to_packet();
-    return 1 + int'($floor(real'(sad_sensor_env_pkg::conversion_ns + 1) / period_ns)) + 3 + READOUT_LATENCY;
+    return 1 + int'($floor(real'(sad_sensor_env_pkg::conversion_ns + 1) / clock_period_ns)) + DONE_TO_VALID +
+           READOUT_LATENCY;
   endfunction
 
   // A measurement at the old trim. The readout's next start is due one
@@ -2276,7 +2382,7 @@ module sad_cluster_tb;
     push_write(CFG_PERIOD, 64'(STALE_PERIOD));
     push_write(CFG_CONTROL, 64'd3);
     expect_packet($sformatf("%s, before reset", phase), 4'b1111, 0, 0);
-    check_packet_phase($sformatf("%s, before reset", phase), last_packet_cycle);
+    check_packet_timing($sformatf("%s, before reset", phase), last_packet_cycle);
     stale_packet = last_packet_cycle + STALE_PERIOD * CLK_SNS_RATIO;
     stale_edge   = stale_packet - start_to_packet();
   endtask

@@ -15,4 +15,9 @@ package sad_sensor_env_pkg;
   // Start to code valid
   int unsigned conversion_ns = 200;
 
+  // Latest clock edge with start high and latest done rise of each
+  // sensor, written by the model for the testbench's latency check
+  realtime     start_edge_ns    [4] = '{-1.0, -1.0, -1.0, -1.0};
+  realtime     done_rise_ns     [4] = '{-1.0, -1.0, -1.0, -1.0};
+
 endpackage

@@ -50,6 +50,17 @@ module sad_thermal_sensor (
     return value[9:0];
   endfunction
 
+  // Start and done times
+  always @(posedge clk) begin
+    if (start === 1'b1) begin
+      start_edge_ns[slice] = $realtime;
+    end
+  end
+
+  always @(posedge done) begin
+    done_rise_ns[slice] = $realtime;
+  end
+
   // Starts are sampled only while idle, so a start during a conversion or
   // its output hold is ignored. A dead sensor drops the conversion without
   // a done and is idle again afterwards.
