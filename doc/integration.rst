@@ -15,16 +15,19 @@ views and the slice's, all built by ``make`` from the repository into
 ``build/``. Each level's views are written from the database that it hands
 on, its ECO stage (``9_eco``). Release 1.0's views (run r40, commit
 ``083b7ee``) pass sign-off at both levels, with flat timing holding every
-path and slice budget (sections 3.2 and 5). Of release 1.1's (run r42)
-the slice passes sign-off and the cluster has not yet been signed off.
+path and slice budget (sections 3.2 and 5). Release 1.1's views (run
+r42) pass sign-off at both levels. Its flat timing meets every path in
+both modes at both corners but misses one slice budget, the minimum of
+``spn_req_flit`` (-88.2 ps against -70 ps at SS on slice 1's bit 37), so
+release 1.1 is not signed off.
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
 =====================  ======================================================  ===========================================
-Netlist                ``build/sad_cluster/9_eco.v``                           ``build/sad_slice/6_final.v``
+Netlist                ``build/sad_cluster/9_eco.v``                           ``build/sad_slice/9_eco.v``
 Abstract LEF           ``build/sad_cluster/sad_cluster.lef``                   ``build/sad_slice/sad_slice.lef``
 Liberty (SS, TT, FF)   ``build/sad_cluster/sad_cluster_{ss,tt,ff}.lib``        ``build/sad_slice/sad_slice_{ss,tt,ff}.lib``
-GDS                    ``build/sad_cluster/9_eco.gds``                         ``build/sad_slice/6_final.gds``
+GDS                    ``build/sad_cluster/9_eco.gds``                         ``build/sad_slice/9_eco.gds``
 SPEF                   sign-off output, ``parasitics/CORNER.spef``             sign-off output, ``parasitics/CORNER.spef``
 SDC                    stand-alone files of the hand-off folder (section 8)    ``constraints/sad_slice_{func,shift}.sdc``
 =====================  ======================================================  ===========================================

@@ -15,11 +15,11 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of release 1.0 (run r40) after its ECO
-stage (196.416 x 336.192 um): the
-four slices as macros (right column mirrored), the spine's wiring between
-them and the XC and RS bottom stations in the strip below. The routed
-slice is in `runs/img/sad_slice_routed.png` (run r32).
+The picture is the routed cluster of release 1.1 (run r42) after its ECO
+stage (196.416 x 336.192 um): the four slices as macros (right column
+mirrored), the spine's wiring between them and the XC and RS bottom
+stations in the strip below. The routed slice of the same run is in
+`runs/img/sad_slice_routed.png`.
 
 **Status: release 1.0, commit `083b7ee`, is signed off.** The release
 run r40 ran `make release` from a clean checkout of that commit: both
@@ -43,13 +43,16 @@ top and a start gate in each slice's sensor interface, so that no start
 left in the sensor's unreset flops reaches it after reset (integration
 notes, section 9). Both levels are laid out again from the RTL by release
 1.0's flow (run r42, `runs/r42_release_1_1.rst`), and both hand on their
-ECO stage. **Release 1.1 is not signed off yet**: the slice gives SIGNOFF
-PASS (28 checks, setup +4.2 ps, hold +8.1 ps at FF) and passes its scan
-shift, floorplan and sensor drop checks. The cluster is routed with 0
-violations; its final stage misses setup by 52.8 ps on the XC station's
-credit counter (flow figure), which its ECO stage repaired to +5.7 ps
-before a route of every signal net that has not run yet. The cluster's
-sign-off, flat timing and its own checks are the next step. The functional ECO of the release 1.1 plan, which patched the
+ECO stage. **Release 1.1 is not signed off**: both levels give SIGNOFF
+PASS in their whole runs (slice setup +4.2 ps, hold +8.1 ps at FF;
+cluster setup +11.2 ps, hold +6.3 ps at FF), the slice also with the
+release bars (the cluster's run with them is in the r42 record), and
+every check of the project's own passes except flat timing. Flat timing
+meets every path in both modes at both corners (setup +5.7 ps, hold
++20.6 ps at SS and +6.3 ps at FF) but misses one slice budget: the
+bottom station holds slice 1's `spn_req_flit[37]` to -88.2 ps at SS
+against the slice's minimum output budget of -70 ps. That miss stands in
+`signoff/pending` with its cause. The functional ECO of the release 1.1 plan, which patched the
 throttle release level into release 1.0's routed cluster, is not part of
 the build; its scripts stay in the tree and run at commit `5598765` (run
 r41, which left 53 routing violations and 2 shorts in the patch's route).
@@ -65,50 +68,51 @@ The figures come from the runs named in the last column (records in
 `runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
 `813d3c0`, for the release run r40 of release 1.0 at commit `083b7ee`,
 and for r42 of release 1.1 at the commits its record names. Rows of r40
-are release 1.0's cluster until release 1.1's cluster has run. "Sign-off"
+are release 1.0's and are kept where release 1.1 did not measure again. "Sign-off"
 marks a figure of the sign-off command's own run, with parasitics that it
 extracted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +4.2 ps (sign-off) | r42 |
-| Hold, slice | SS and FF | +8.1 ps, the worst of both corners (sign-off) | r42 |
-| Core clock, cluster | 909 ps at SS | setup slack +27.5 ps (sign-off) | r40 |
-| Hold, cluster | SS and FF | +18.8 ps at SS, +3.5 ps at FF in `func` and in `shift` (sign-off) | r40 |
-| Scan shift | 200 MHz | setup +854.2 ps (slice, r32) and +2,071.8 ps (cluster, r40) at SS; hold as in `func` (sign-off) | r32, r40 |
+| Hold, slice | SS and FF | +31.6 ps at SS, +8.1 ps at FF in `func` and in `shift` (sign-off) | r42 |
+| Core clock, cluster | 909 ps at SS | setup slack +11.2 ps (sign-off) | r42 |
+| Hold, cluster | SS and FF | +20.6 ps at SS, +6.3 ps at FF in `func` and in `shift` (sign-off) | r42 |
+| Scan shift | 200 MHz | setup +853.9 ps (slice) and +2,067.5 ps (cluster) at SS; hold as in `func` (sign-off) | r42 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r42 |
-| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r40 |
+| Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r42 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 1.3% of cells in the slice, 1.5% of the cluster's own, 1.3% flat | `check_vt.tcl` on r32 and r40 |
+| SLVT share | at most 35% | 0.9% of cells in the slice, 1.6% of the cluster's own, 1.0% flat | `check_vt.tcl` on r42 |
 | Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r42 |
-| Static IR drop, cluster | 2.0% per rail | 0.92% VDD, 0.89% VSS (sign-off, each slice one load) | r40 |
+| Static IR drop, cluster | 2.0% per rail | 0.87% VDD, 0.86% VSS (sign-off, each slice one load) | r42 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r42 |
-| Sensor supply drop, cluster share | 0.7% | 0.518% VDD, 0.309% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r40 |
-| Sensor supply drop, both levels | 1.0% | 0.655% VDD, 0.459% VSS at the worst of the four sensors | `check_instances.tcl` on r40 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r40 |
+| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.311% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r42 |
+| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.462% VSS at the worst of the four sensors | `check_instances.tcl` on r42 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r42 |
 | Slice size | 25,000 cells | 25,409 cells at `NUM_RULES` 18 (sign-off's count) | r42 |
-| Top's own logic | 14,000 cells | 20,481 cells (sign-off's count) | r40 |
-| Power | | slice 26.31 mW (r42), cluster 112.7 mW (r40) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42, r40 |
-| Flat timing | no violation, both modes, SS and FF | setup +17.5 ps at SS in `func` and +854.2 ps in `shift`; hold +18.8 ps at SS and +3.5 ps at FF in both modes; every slice budget held (`spn_req_vld` 728.6 ps against 745 ps) | r40 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks, 30 with the release bars), lock compared, from the clean checkout | r40 |
+| Top's own logic | 14,000 cells | 20,639 cells (sign-off's count) | r42 |
+| Power | | slice 26.31 mW, cluster 112.1 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42 |
+| Flat timing | no violation, both modes, SS and FF | setup +5.7 ps at SS in `func` and +853.9 ps in `shift`; hold +20.6 ps at SS and +6.3 ps at FF in both modes; every slice budget held but one, the minimum of `spn_req_flit` (-88.2 ps against -70 ps at SS, slice 1's bit 37; **miss**) | r42 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks), lock compared | r42 |
 
-The project's own checks passed on the release run r40: the scan shift
-simulation through all four chains of the slice (2,040 flops each) and
-through all 18 chains of the cluster, the four-state reset simulation,
-flat timing across both levels, both levels' floorplan checks, the Vt
-check, the slice's sensor drop, the cluster's share of the sensor drop
-and the instance check of every sensor and SRAM, whose two bad-input cases
-were both caught on r37.
+The project's own checks on the ECO databases of r42: the scan shift
+simulation through all four chains of the slice (2,041, 2,041, 2,041 and
+2,038 flops) and through all 18 chains of the cluster (3,177 flops at
+most), the four-state reset simulation, both levels' floorplan checks, the
+bump map, the Vt check, the slice's sensor drop, the cluster's share of
+the sensor drop and the instance check of every sensor and SRAM passed.
+Flat timing failed on the one budget above. The instance check's two
+bad-input cases were last run on r37.
 
 ## Closed and open
 
 Closed: the specification with its reference model, Murphi models of the
 tracker's ordering protocol and pipeline (`make model`), the RTL of both
-levels, the testbench (mutants 29 of 30 and 20 of 20 at the slice, 30 of
-30 and 20 of 20 at the cluster; line coverage 100% at both levels), the
+levels, the testbench (mutants 29 of 30 and 20 of 20 at both levels;
+line coverage 100% at both levels), the
 constraints by level and mode, the slice from RTL to a passing sign-off
 run, and the cluster from RTL to GDS with a whole sign-off run on record.
 The misses of r14 and r15 that are now closed: the spine route's setup
@@ -167,15 +171,17 @@ Open, each with its cause in the run named:
   measurement if the power-up reset and a period written right after it
   end before the conversion does (block specification, section 8.2);
   the bench's power-up reset is 320 cycles long for that reason;
-* the testbench's telemetry latency (9 cycles from the last `sns_valid`
-  at the slice pins to the packet at the XC pins, specification section
-  7.3) is checked only modulo 8, and one trace read 3 cycles; this was
-  not looked into;
-* the hand-off SDC check ran on the 1.0 base only, and release 1.1 has no
-  hand-off folder yet;
+* flat timing misses the slices' minimum output budget of `spn_req_flit`
+  at SS: a bottom station's register holds slice 1's bit 37 to -88.2 ps
+  against -70 ps (-56.7 ps at FF passes). Flat hold is met, because the
+  slice's outputs change later than the budget allows. The cluster's flow
+  repairs hold on these paths to the slices' views and not to the budget,
+  which r40 held by 1.8 ps. A hold margin on the stations' capture
+  registers needs the cluster laid out again (r42 record, section 4);
 * the ECO stage reroutes every signal net from global routes when it
   changes the netlist (r16, r25, r32); in r42 the slice's 7 hold buffers
-  took it 4,767 s on 12 threads;
+  took it 4,767 s on 12 threads, and the cluster's 9 buffers and 4
+  resized cells took its whole ECO stage 8,903 s on 14 threads;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
