@@ -217,7 +217,12 @@ recorded figures:
 The third runs from a clean checkout of ``f37252e``, which holds r42's
 recorded figures and the new bench (section 6); it had not ended when this record was written.
 
-``make handoff RUN=r42`` runs from the clean checkout of ``f27d389``; it had not ended when this record was written.
+``make handoff RUN=r42`` from the clean checkout of ``f27d389`` ran both
+levels' whole sign-off again, since its stamps found their reports older
+than the views. The slice passed (29 checks). The cluster failed the
+record check as above, so the hand-off stopped before the flat timing.
+The cluster's whole run and the hand-off run again from the clean
+checkout of ``f37252e``; they had not ended when this record was written.
 
 6 Telemetry latency
 ===================
