@@ -215,7 +215,13 @@ recorded figures:
          fail wire_length_um: 3.5123e+05, recorded as 3.3655e+05 (within 6.73e+03)
 
 The third runs from a clean checkout of ``f37252e``, which holds r42's
-recorded figures and the new bench (section 6); it had not ended when this record was written.
+recorded figures and the new bench (section 6), gave SIGNOFF PASS with
+30 checks (lock compared, every figure within the recorded ones):
+
+.. code-block:: text
+
+   PASS  record  18 of 18 items passed
+   SIGNOFF PASS sad_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff RUN=r42`` from the clean checkout of ``f27d389`` ran both
 levels' whole sign-off again, since its stamps found their reports older

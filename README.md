@@ -45,8 +45,8 @@ notes, section 9). Both levels are laid out again from the RTL by release
 1.0's flow (run r42, `runs/r42_release_1_1.rst`), and both hand on their
 ECO stage. **Release 1.1 is not signed off**: both levels give SIGNOFF
 PASS in their whole runs (slice setup +4.2 ps, hold +8.1 ps at FF;
-cluster setup +11.2 ps, hold +6.3 ps at FF), the slice also with the
-release bars (the cluster's run with them is in the r42 record), and
+cluster setup +11.2 ps, hold +6.3 ps at FF) and with the release bars,
+and
 every check of the project's own passes except flat timing. Flat timing
 meets every path in both modes at both corners (setup +5.7 ps, hold
 +20.6 ps at SS and +6.3 ps at FF) but misses one slice budget: the
@@ -96,7 +96,7 @@ extracted.
 | Top's own logic | 14,000 cells | 20,639 cells (sign-off's count) | r42 |
 | Power | | slice 26.31 mW, cluster 112.1 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42 |
 | Flat timing | no violation, both modes, SS and FF | setup +5.7 ps at SS in `func` and +853.9 ps in `shift`; hold +20.6 ps at SS and +6.3 ps at FF in both modes; every slice budget held but one, the minimum of `spn_req_flit` (-88.2 ps against -70 ps at SS, slice 1's bit 37; **miss**) | r42 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks), lock compared | r42 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks, 30 with the release bars), lock compared | r42 |
 
 The project's own checks on the ECO databases of r42: the scan shift
 simulation through all four chains of the slice (2,041, 2,041, 2,041 and
