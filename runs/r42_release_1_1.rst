@@ -227,8 +227,17 @@ recorded figures and the new bench (section 6), gave SIGNOFF PASS with
 levels' whole sign-off again, since its stamps found their reports older
 than the views. The slice passed (29 checks). The cluster failed the
 record check as above, so the hand-off stopped before the flat timing.
-The cluster's whole run and the hand-off run again from the clean
-checkout of ``f37252e``; they had not ended when this record was written.
+From the clean checkout of ``f37252e`` the cluster's whole run gave
+SIGNOFF PASS with 30 checks, and ``make handoff RUN=r42`` then built the
+hand-off folder (32 files and its manifest, whose copy is
+``runs/r42_handoff_manifest.txt``, written by ``scripts/handoff.sh``). Its
+flat timing repeated section 4's figures and its one budget miss, which
+the hand-off keeps in its reports. The folder's own SDC files gave the
+sign-off port slacks in six fresh sessions:
+
+.. code-block:: text
+
+   check_handoff_sdc: 11382 ports over 6 sessions, worst difference +0.001 ps, passed
 
 6 Telemetry latency
 ===================

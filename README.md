@@ -46,13 +46,15 @@ notes, section 9). Both levels are laid out again from the RTL by release
 ECO stage. **Release 1.1 is not signed off**: both levels give SIGNOFF
 PASS in their whole runs (slice setup +4.2 ps, hold +8.1 ps at FF;
 cluster setup +11.2 ps, hold +6.3 ps at FF) and with the release bars,
-and
-every check of the project's own passes except flat timing. Flat timing
-meets every path in both modes at both corners (setup +5.7 ps, hold
-+20.6 ps at SS and +6.3 ps at FF) but misses one slice budget: the
+and every check of the project's own passes except flat timing. Flat
+timing meets every path in both modes at both corners (setup +5.7 ps,
+hold +20.6 ps at SS and +6.3 ps at FF) but misses one slice budget: a
 bottom station holds slice 1's `spn_req_flit[37]` to -88.2 ps at SS
 against the slice's minimum output budget of -70 ps. That miss stands in
-`signoff/pending` with its cause. The functional ECO of the release 1.1 plan, which patched the
+`signoff/pending` with its cause. `make handoff RUN=r42` built release
+1.1's hand-off folder from a clean checkout of `f37252e`, its SDC check
+passed, and its flat timing reports carry that miss
+(`runs/r42_handoff_manifest.txt`). The functional ECO of the release 1.1 plan, which patched the
 throttle release level into release 1.0's routed cluster, is not part of
 the build; its scripts stay in the tree and run at commit `5598765` (run
 r41, which left 53 routing violations and 2 shorts in the patch's route).
