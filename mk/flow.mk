@@ -205,7 +205,7 @@ $(BUILD)/$(1)/9_eco_shift.odb: $(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$
 $(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/9_eco.def $(BUILD)/$(1)/9_eco.v $(BUILD)/$(1)/9_eco.spef &: $(call stamp,$(BUILD)/$(1)/9_eco_shift.odb \
 		$(BUILD)/$(1)/6_final.spef flow/lib/eco.tcl flow/$(1)/eco.tcl $($(1)_ECO_SCRIPTS) \
 		$(ECO_SCRIPTS) flow/$(1)/setup.tcl $($(1)_SDC))
-	ROUTE_THREADS=$($(1)_ROUTE_THREADS) $$(call run_openroad,$(1),flow/lib/eco.tcl,$(BUILD)/$(1)/9_eco.log)
+	ROUTE_THREADS=$($(1)_ROUTE_THREADS) SLICE_STAGE=$(sad_slice_LAYOUT) $$(call run_openroad,$(1),flow/lib/eco.tcl,$(BUILD)/$(1)/9_eco.log)
 
 $(BUILD)/$(1)/9_eco_shift.rpt: $(call stamp,$(BUILD)/$(1)/9_eco.odb $(BUILD)/$(1)/9_eco.spef $(SHIFT_SCRIPTS) \
 		flow/$(1)/setup.tcl $($(1)_SDC))
@@ -218,8 +218,10 @@ endef
 
 # Scripts of both ECO sessions
 ECO_SCRIPTS             := flow/lib/eco_edits.tcl flow/lib/load_mode.tcl flow/lib/report_mode.tcl $(LOAD_SCRIPTS)
+# The cluster's ECO times the slices' spine outputs at their budgets, from
+# the slice's layout
 sad_slice_ECO_SCRIPTS   :=
-sad_cluster_ECO_SCRIPTS :=
+sad_cluster_ECO_SCRIPTS := flow/lib/budget_arrivals.tcl $(SLICE_LAYOUT).odb $(SLICE_LAYOUT).spef
 
 $(foreach design,sad_slice sad_cluster,$(eval $(call eco_stages,$(design))))
 
