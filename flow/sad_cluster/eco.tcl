@@ -54,7 +54,67 @@ foreach {scene corner} {slow SS fast FF} {
 # r32), and r34's one miss (-8.4 ps at FF, the XC credit counter) had lost
 # 21.5 ps between global routes and the routed layout.
 set cluster_eco_hold_margin 10
-repair_timing -hold -hold_margin $cluster_eco_hold_margin -max_buffer_percent 10 -max_utilization 80
+
+# Hold repair puts its delay cells at the driver, which for the spine data
+# is a slice pin up to 60 um from the station. There a delay cell drives
+# the wire to the station, and on r43's first route 33 fF of it at 640 ps
+# of slew, which the estimates before the route had not shown (setup at SS
+# fell to -59.2 ps). Each delay cell is therefore moved beside the cells
+# that it feeds, and the slice's own output buffer drives the wire, as
+# before the repair. A second repair adds what the faster cells lack.
+proc place_beside_loads {old_cells} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $old_cells [$inst getName]]} {
+            continue
+        }
+        set sinks {}
+        set frontier [list $inst]
+        while {[llength $frontier]} {
+            set next {}
+            foreach cell $frontier {
+                foreach iterm [$cell getITerms] {
+                    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$iterm getNet] getITerms] {
+                        set owner [$load getInst]
+                        if {$owner eq $cell} {
+                            continue
+                        }
+                        if {[dict exists $old_cells [$owner getName]]} {
+                            lappend sinks [$owner getLocation]
+                        } else {
+                            lappend next $owner
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+        if {![llength $sinks]} {
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $sinks {lindex $point 0}]] / double([llength $sinks]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $sinks {lindex $point 1}]] / double([llength $sinks]))}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+
+foreach pass {1 2} {
+    set old_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set old_cells [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $cluster_eco_hold_margin -max_buffer_percent 10 -max_utilization 80
+    puts "ECO: hold pass $pass, [place_beside_loads $old_cells] delay cells moved beside their loads"
+    place_changed $snapshot
+    read_layout_parasitics $build/6_final.spef
+}
+repair_design -slew_margin 5 -cap_margin 5
 
 # The views' own arcs again for the reports
 proc spine_data_hold {} {
