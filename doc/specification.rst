@@ -972,6 +972,14 @@ buffer per station for the station's own loads, apart from the loads of
 the grant copies, and repairs the stations' queue clock gates, where the
 paths end, to 30 ps more setup uncertainty than the clock's (run r38).
 
+The slice's views change the spine data outputs 100 ps or more after
+their minimum budget allows, so hold repair against the views adds no
+delay on the lower slices' short paths into the stations. The cluster's
+ECO stage therefore repairs hold on ``spn_req_flit`` with each slice arc
+at the earliest change that the slice's own sign-off accepts, which is
+338.2 ps after the slice's clock pin at SS and 235.2 ps at FF for a data
+bit (run r43).
+
 A chain's last flop reaches the cluster's ``scan_out`` pin through the
 spine's buffers only, and that pin has 500 ps in ``func``. The top's part
 reached 734.9 ps in run r27 and 748.8 ps in run r28, so the slice's scan

@@ -54,7 +54,13 @@ against the slice's minimum output budget of -70 ps. That miss stands in
 `signoff/pending` with its cause. `make handoff RUN=r42` built release
 1.1's hand-off folder from a clean checkout of `f37252e`, its SDC check
 passed, and its flat timing reports carry that miss
-(`runs/r42_handoff_manifest.txt`). The functional ECO of the release 1.1 plan, which patched the
+(`runs/r42_handoff_manifest.txt`). Run r43 repeats the cluster's ECO
+stage with hold on the spine data repaired to the slice's budget
+(`runs/r43_spine_hold_budget.rst`). Its first route failed setup at SS
+(-59.2 ps) and slew on the delay cells that hold repair had left at the
+slice pins, and the stage now moves them beside their loads. The second
+route's sign-off and flat timing are not yet on record, and the figures
+below are r42's. The functional ECO of the release 1.1 plan, which patched the
 throttle release level into release 1.0's routed cluster, is not part of
 the build; its scripts stay in the tree and run at commit `5598765` (run
 r41, which left 53 routing violations and 2 shorts in the patch's route).
