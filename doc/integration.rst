@@ -15,11 +15,13 @@ views and the slice's, all built by ``make`` from the repository into
 ``build/``. Each level's views are written from the database that it hands
 on, its ECO stage (``9_eco``). Release 1.0's views (run r40, commit
 ``083b7ee``) pass sign-off at both levels, with flat timing holding every
-path and slice budget (sections 3.2 and 5). Release 1.1's views (run
-r42) pass sign-off at both levels. Its flat timing meets every path in
-both modes at both corners but misses one slice budget, the minimum of
-``spn_req_flit`` (-88.2 ps against -70 ps at SS on slice 1's bit 37), so
-release 1.1 is not signed off.
+path and slice budget (sections 3.2 and 5). Release 1.1's slice views
+are those of run r42, which passed sign-off. Its cluster's ECO stage was
+run again in r43, with hold on the spine data repaired to the slice's
+budget. Flat timing on r43 holds every slice budget (the minimum of
+``spn_req_flit`` at -61.5 ps at SS against -70 ps, r42 -88.2 ps), but the
+cluster misses setup at SS by 5.5 ps on the XC credit input at sign-off
+and in flat timing, so release 1.1 is not signed off.
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)

@@ -108,13 +108,100 @@ name does not give exactly one pin.
 4 Second route (r43b)
 =====================
 
-The second pass found 2 endpoints under the budget and added 1 buffer.
-Before the route, on estimates, the spine data held +10.7 ps against the
-budget and +45.6 ps on the views, setup was +4.3 ps at SS, and no net
-broke a slew, load or fanout limit. The moved cells took the placement's
-wire length from 324,618 um to 317,152 um.
+The first hold pass moved 203 delay cells. The second found 2 endpoints
+under the 10 ps margin and added 1 buffer, of which more below. Before
+the route, on estimates, the spine data held +10.7 ps against the budget
+and +45.6 ps on the views, setup was +4.3 ps at SS, and no net broke a
+slew, load or fanout limit. The moved cells took the placement's wire
+length from 324,618 um to 317,152 um. The route took the whole stage
+7,002 s on 14 threads (11,455 violations after the first pass, 0 at the
+end). The stage's own extraction read setup -1.6 ps at SS and hold
++9.3 ps at FF, with no slew, load or fanout violator.
 
-5 Bench on the RTL before the start gate
+``signoff run signoff/sad_cluster.toml -D layout=9_eco --record`` gave
+SIGNOFF FAIL, 28 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 305 s
+         fail setup/func/SS: -0.00547 ns (at least 0), spn_xc_req_crd to u_xc_station/agent_credits[3]_reg/D;
+         2 of 14084 endpoints miss, by 0.00803 ns in all
+
+The path is the XC credit input into the station's credit counter, the
+cluster's worst setup path since r34. It now ends in a delay cell that
+the second hold pass added:
+
+.. code-block:: text
+
+     1    0.9770    0.0142    0.0305    1.3342 ^ u_xc_station/_11521_/Y (OA21x2_ASAP7_75t_L)
+     1    0.5449    0.0241    0.0579    1.3922 ^ hold7741/Y (HB4xp67_ASAP7_75t_L)
+                    0.0241    0.0000    1.3922 ^ u_xc_station/agent_credits[3]_reg/D (SDFHx1_ASAP7_75t_L)
+
+The first pass also repaired the credit counter's hold at FF, as r42's
+ECO did, and moving its delay cell from the input buffer to the counter
+made it faster, so the second pass found ``agent_credits[2]`` at +6.7 ps
+against its 10 ps margin and put a 57.9 ps cell on bit 3. Only the
+delay cells of the spine data needed to move. Two fixes follow from
+this, and neither has run: moving only the cells that a slice's spine pin
+feeds, which needs the stage's route again (about 2 hours here), or Vt
+swaps in place on the routed database, as the slice's ECO stage does,
+which keep every wire. The cells of the failing path are LVT but for
+the input buffer and one gate.
+
+The other figures of the run:
+
+=========================  ==============  ==============
+Figure (sign-off)          r42             r43b
+=========================  ==============  ==============
+Setup at SS                +11.2 ps        -5.5 ps
+Hold at SS / FF            +20.6 / +6.3    +25.6 / +9.3
+Cells (synthesis)          20,639          20,639
+Wire length                351,234 um      352,170 um
+IR drop VDD / VSS          0.87 / 0.86%    0.87 / 0.86%
+Power                      112.1 mW        112.1 mW
+=========================  ==============  ==============
+
+Mutants 29 of 30 (the same survivor), lines 100%, branches 185 of 186,
+DRC, LVS, routing, electrical and IR drop passed. The project's own
+checks on the database passed: the scan shift simulation through all 18
+chains (2,383 s in Icarus), the reset simulation, the cluster's
+floorplan check, the bump map, the Vt mix (1.6% SLVT of the cluster's
+own cells, 1.0% flat) and the cluster's share of the sensor drop (0.519%
+VDD, 0.311% VSS, as in r42).
+
+5 Flat timing
+=============
+
+Flat timing on the sign-off run's netlists and parasitics (the slice's
+of r42) holds every slice budget and fails only on the cluster's setup
+miss of section 4:
+
+.. code-block:: text
+
+   FAIL overall: setup slack -5.5 ps in func SS
+   overall                       -5.5        25.6       151.8         9.3       853.9        25.6       880.6         9.3
+   output spn_req_flit      550    -70 510.5 u_slice2/spn_req_flit[71]     343.8 -61.5 u_slice1/spn_req_flit[77]  -39.9 u_slice0/spn_req_flit[106]
+
+The spine data's minimum budget moved as follows. The setup side of the
+same ports stayed within its budget, and the route bit, held to its own
+budget by the same repair, moved little.
+
+=========================================  ==============  ==============
+Figure (flat, SS unless named)             r42             r43b
+=========================================  ==============  ==============
+``spn_req_flit`` minimum at SS             -88.2 ps        -61.5 ps
+``spn_req_flit`` minimum at FF             -56.7 ps        -39.9 ps
+``spn_req_flit`` setup                     515.1 ps        510.5 ps
+``spn_req_flit[78]`` minimum at SS         -6.9 ps         -1.8 ps
+``spn_req_flit[78]`` setup                 727.2 ps        728.8 ps
+Setup, every path                          +5.7 ps         -5.5 ps
+Hold at SS / FF                            +20.6 / +6.3    +25.6 / +9.3
+=========================================  ==============  ==============
+
+The budget report and the excerpts of ``func`` are in
+``runs/r43_flat_timing``.
+
+6 Bench on the RTL before the start gate
 ========================================
 
 The ``stale_start`` sweep had not run with the bench of commit
@@ -132,3 +219,11 @@ periods) and in the power-up case:
    BENCH FAIL cycle 8110: period 1, rst_n -10 cycles from the estimated sampling edge: codes 204 214 194 224
      fresh 1111 over 0000 sequence 0 throttle 0 in the packet of cycle 230 after reset
    FAIL  bench        14 of 15 items passed, 275 s
+
+7 Not run
+=========
+
+The runs with the release bars and ``make handoff`` were not run on r43,
+since its sign-off fails. The slice was not signed off again, and its
+results in the flat timing are r42's sign-off run's. Neither fix of
+section 4 has run.

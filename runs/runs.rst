@@ -89,6 +89,10 @@ r42    sad_cluster  global route    +3.1      0         +27.4 / +5.0    0       
 r42    sad_cluster  final           -52.8     -84.1     +19.2 / +6.8    --        --     69.5%           r42_release_1_1.rst
 r42    sad_cluster  ECO, sign-off   +11.2     0         +20.6 / +6.3    0         0      69.5%           r42_release_1_1.rst
 r42    both         flat timing     +5.7      --        +20.6 / +6.3    --        --     --              r42_release_1_1.rst
+r43a   sad_cluster  ECO             -59.2     -66.5     +15.9 / +5.3    --        0      69.5%           r43_spine_hold_budget.rst
+r43b   sad_cluster  ECO             -1.6      -1.6      +21.9 / +9.3    --        0      69.5%           r43_spine_hold_budget.rst
+r43b   sad_cluster  ECO, sign-off   -5.5      -8.0      +25.6 / +9.3    0         0      69.5%           r43_spine_hold_budget.rst
+r43b   both         flat timing     -5.5      --        +25.6 / +9.3    --        --     --              r43_spine_hold_budget.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

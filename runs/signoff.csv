@@ -2,19 +2,19 @@ name,figure,value
 sad_cluster,bench_cycles,3116
 sad_cluster,bench_request_latency_cycles,6
 sad_cluster,bench_slice_throughput_pct,100
-sad_cluster,cell_area_um2,4353.89
+sad_cluster,cell_area_um2,4374
 sad_cluster,core_area_um2,64873.5
 sad_cluster,die_area_um2,66033.5
 sad_cluster,excepted_endpoints,20
 sad_cluster,exceptions,9
-sad_cluster,hold_slack_ns,0.006254
+sad_cluster,hold_slack_ns,0.009317
 sad_cluster,max_delays_ns,0.909
 sad_cluster,period_ns,0.909
-sad_cluster,power_mw,112.088
-sad_cluster,setup_slack_ns,0.011184
+sad_cluster,power_mw,112.102
+sad_cluster,setup_slack_ns,-0.00547
 sad_cluster,synth_cells,20639
 sad_cluster,timed_endpoints,36677
-sad_cluster,wire_length_um,351234
+sad_cluster,wire_length_um,352170
 sad_slice,bench_cycles,3116
 sad_slice,bench_request_latency_cycles,6
 sad_slice,bench_slice_throughput_pct,100

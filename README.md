@@ -15,10 +15,10 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of release 1.1 (run r42) after its ECO
+The picture is the routed cluster of release 1.1 (run r43) after its ECO
 stage (196.416 x 336.192 um): the four slices as macros (right column
 mirrored), the spine's wiring between them and the XC and RS bottom
-stations in the strip below. The routed slice of the same run is in
+stations in the strip below. The routed slice (run r42) is in
 `runs/img/sad_slice_routed.png`.
 
 **Status: release 1.0, commit `083b7ee`, is signed off.** The release
@@ -43,24 +43,21 @@ top and a start gate in each slice's sensor interface, so that no start
 left in the sensor's unreset flops reaches it after reset (integration
 notes, section 9). Both levels are laid out again from the RTL by release
 1.0's flow (run r42, `runs/r42_release_1_1.rst`), and both hand on their
-ECO stage. **Release 1.1 is not signed off**: both levels give SIGNOFF
-PASS in their whole runs (slice setup +4.2 ps, hold +8.1 ps at FF;
-cluster setup +11.2 ps, hold +6.3 ps at FF) and with the release bars,
-and every check of the project's own passes except flat timing. Flat
-timing meets every path in both modes at both corners (setup +5.7 ps,
-hold +20.6 ps at SS and +6.3 ps at FF) but misses one slice budget: a
-bottom station holds slice 1's `spn_req_flit[37]` to -88.2 ps at SS
-against the slice's minimum output budget of -70 ps. That miss stands in
-`signoff/pending` with its cause. `make handoff RUN=r42` built release
-1.1's hand-off folder from a clean checkout of `f37252e`, its SDC check
-passed, and its flat timing reports carry that miss
-(`runs/r42_handoff_manifest.txt`). Run r43 repeats the cluster's ECO
-stage with hold on the spine data repaired to the slice's budget
-(`runs/r43_spine_hold_budget.rst`). Its first route failed setup at SS
-(-59.2 ps) and slew on the delay cells that hold repair had left at the
-slice pins, and the stage now moves them beside their loads. The second
-route's sign-off and flat timing are not yet on record, and the figures
-below are r42's. The functional ECO of the release 1.1 plan, which patched the
+ECO stage. **Release 1.1 is not signed off.** In r42 both levels gave
+SIGNOFF PASS (slice setup +4.2 ps, hold +8.1 ps at FF; cluster setup
++11.2 ps, hold +6.3 ps at FF), but flat timing missed the slices'
+minimum budget of `spn_req_flit` (-88.2 ps against -70 ps at SS), because
+the cluster repaired hold on those paths to the slices' views and not to
+the budget. Run r43 (`runs/r43_spine_hold_budget.rst`) repeats the
+cluster's ECO stage with that hold repair held to the slice's budget,
+and the build now holds its database. Flat timing on it holds every
+slice budget (`spn_req_flit` at -61.5 ps at SS), but the cluster's
+sign-off fails setup at SS by 5.5 ps on the XC credit input, where the
+ECO's second hold pass put a delay cell. That miss stands in
+`signoff/pending` for sign-off and for flat timing. The slice, its sign-off and its views are r42's.
+`make handoff RUN=r42` built release 1.1's hand-off folder from r42's
+databases at commit `f37252e` (`runs/r42_handoff_manifest.txt`). No
+hand-off of r43 was built. The functional ECO of the release 1.1 plan, which patched the
 throttle release level into release 1.0's routed cluster, is not part of
 the build; its scripts stay in the tree and run at commit `5598765` (run
 r41, which left 53 routing violations and 2 shorts in the patch's route).
@@ -84,36 +81,37 @@ extracted.
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +4.2 ps (sign-off) | r42 |
 | Hold, slice | SS and FF | +31.6 ps at SS, +8.1 ps at FF in `func` and in `shift` (sign-off) | r42 |
-| Core clock, cluster | 909 ps at SS | setup slack +11.2 ps (sign-off) | r42 |
-| Hold, cluster | SS and FF | +20.6 ps at SS, +6.3 ps at FF in `func` and in `shift` (sign-off) | r42 |
-| Scan shift | 200 MHz | setup +853.9 ps (slice) and +2,067.5 ps (cluster) at SS; hold as in `func` (sign-off) | r42 |
+| Core clock, cluster | 909 ps at SS | setup slack -5.5 ps, XC credit input to the credit counter (sign-off; **miss**) | r43 |
+| Hold, cluster | SS and FF | +25.6 ps at SS, +9.3 ps at FF in `func` and in `shift` (sign-off) | r43 |
+| Scan shift | 200 MHz | setup +853.9 ps (slice, r42) and +2,061.3 ps (cluster, r43) at SS; hold as in `func` (sign-off) | r42, r43 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r42 |
 | Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r42 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 0.9% of cells in the slice, 1.6% of the cluster's own, 1.0% flat | `check_vt.tcl` on r42 |
+| SLVT share | at most 35% | 0.9% of cells in the slice, 1.6% of the cluster's own, 1.0% flat | `check_vt.tcl` on r43 |
 | Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r42 |
-| Static IR drop, cluster | 2.0% per rail | 0.87% VDD, 0.86% VSS (sign-off, each slice one load) | r42 |
+| Static IR drop, cluster | 2.0% per rail | 0.87% VDD, 0.86% VSS (sign-off, each slice one load) | r43 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r42 |
-| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.311% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r42 |
+| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.311% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r43 |
 | Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.462% VSS at the worst of the four sensors | `check_instances.tcl` on r42 |
 | Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r42 |
 | Slice size | 25,000 cells | 25,409 cells at `NUM_RULES` 18 (sign-off's count) | r42 |
-| Top's own logic | 14,000 cells | 20,639 cells (sign-off's count) | r42 |
-| Power | | slice 26.31 mW, cluster 112.1 mW on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42 |
-| Flat timing | no violation, both modes, SS and FF | setup +5.7 ps at SS in `func` and +853.9 ps in `shift`; hold +20.6 ps at SS and +6.3 ps at FF in both modes; every slice budget held but one, the minimum of `spn_req_flit` (-88.2 ps against -70 ps at SS, slice 1's bit 37; **miss**) | r42 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars), cluster PASS (29 checks, 30 with the release bars), lock compared | r42 |
+| Top's own logic | 14,000 cells | 20,639 cells at synthesis (sign-off's count), 25,985 placed with buffers | r43 |
+| Power | | slice 26.31 mW (r42), cluster 112.1 mW (r43) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42, r43 |
+| Flat timing | no violation, both modes, SS and FF | setup -5.5 ps at SS in `func` (the cluster's miss above; **miss**) and +853.9 ps in `shift`; hold +25.6 ps at SS and +9.3 ps at FF in both modes; every slice budget held, `spn_req_flit`'s minimum at -61.5 ps at SS against -70 ps (r42: -88.2 ps) | r43 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars, r42); cluster FAIL, 28 checks passed and `slack` failed (r43; r42's database passed 29 checks, 30 with the release bars), lock compared | r42, r43 |
 
-The project's own checks on the ECO databases of r42: the scan shift
-simulation through all four chains of the slice (2,041, 2,041, 2,041 and
-2,038 flops) and through all 18 chains of the cluster (3,177 flops at
-most), the four-state reset simulation, both levels' floorplan checks, the
-bump map, the Vt check, the slice's sensor drop, the cluster's share of
-the sensor drop and the instance check of every sensor and SRAM passed.
-Flat timing failed on the one budget above. The instance check's two
-bad-input cases were last run on r37.
+The project's own checks on the ECO databases: the scan shift simulation
+through all four chains of the slice (2,041, 2,041, 2,041 and 2,038
+flops, r42) and through all 18 chains of the cluster (3,177 flops at
+most, r43), the four-state reset simulation, both levels' floorplan
+checks, the bump map, the Vt check, the slice's sensor drop, the
+cluster's share of the sensor drop and the instance check of every sensor
+and SRAM passed (the cluster's on r43). Flat timing on r43 failed on the
+cluster's setup miss alone. The instance check's two bad-input cases were
+last run on r37.
 
 ## Closed and open
 
@@ -166,6 +164,13 @@ Closed in r38 to r40 (`runs/r38_spine_valid.rst`,
 release 1.0 from a clean checkout, and the lock compared in the release
 runs (the clone lay beside the workspace).
 
+Closed in r43 (`runs/r43_spine_hold_budget.rst`): the slices' minimum
+budget of `spn_req_flit` in flat timing (-61.5 ps at SS against -70 ps,
+r42 -88.2 ps), since the cluster's ECO stage repairs hold on those paths
+to the slice's budget. The bench's `stale_start` sweep was run again on
+the RTL before the start gate and fails there (16 of its 50 points and
+the power-up case).
+
 Open, each with its cause in the run named:
 
 * the cluster did not rebuild bit for bit between r34 and r37: the repair
@@ -179,17 +184,23 @@ Open, each with its cause in the run named:
   measurement if the power-up reset and a period written right after it
   end before the conversion does (block specification, section 8.2);
   the bench's power-up reset is 320 cycles long for that reason;
-* flat timing misses the slices' minimum output budget of `spn_req_flit`
-  at SS: a bottom station's register holds slice 1's bit 37 to -88.2 ps
-  against -70 ps (-56.7 ps at FF passes). Flat hold is met, because the
-  slice's outputs change later than the budget allows. The cluster's flow
-  repairs hold on these paths to the slices' views and not to the budget,
-  which r40 held by 1.8 ps. A hold margin on the stations' capture
-  registers needs the cluster laid out again (r42 record, section 4);
+* the cluster's ECO stage (r43) misses setup at SS by 5.5 ps at sign-off
+  on the XC credit input into the station's credit counter, which flat
+  timing repeats. Its second hold pass put a 57.9 ps delay cell on that
+  path after the first pass's cell of the credit counter had been moved
+  beside its loads. Vt swaps in place on the routed database, or moving
+  only the spine data's delay cells, would mend it; neither has run
+  (r43 record, section 4);
+* the flow's SDC gives the stations' queue clock gates a setup-only
+  uncertainty, which takes the place of the clock's at the registers
+  behind them, so those registers have no hold uncertainty in the
+  stages before the ECO. The ECO stage gives them the clock's 8 ps again
+  (r43 record, section 1). Stating both values in the SDC rebuilds the
+  cluster from its first stage;
 * the ECO stage reroutes every signal net from global routes when it
   changes the netlist (r16, r25, r32); in r42 the slice's 7 hold buffers
-  took it 4,767 s on 12 threads, and the cluster's 9 buffers and 4
-  resized cells took its whole ECO stage 8,903 s on 14 threads;
+  took it 4,767 s on 12 threads, and in r43 the cluster's 206 new cells
+  took its whole ECO stage 7,002 s on 14 threads;
 * the analysis counts each SRAM at its Liberty power on the workload
   (6.04 mW) plus the 3 mW of the specification, so drop and power figures
   are above those with 3 mW per SRAM;
