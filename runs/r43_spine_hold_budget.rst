@@ -166,8 +166,10 @@ DRC, LVS, routing, electrical and IR drop passed. The project's own
 checks on the database passed: the scan shift simulation through all 18
 chains (2,383 s in Icarus), the reset simulation, the cluster's
 floorplan check, the bump map, the Vt mix (1.6% SLVT of the cluster's
-own cells, 1.0% flat) and the cluster's share of the sensor drop (0.519%
-VDD, 0.311% VSS, as in r42).
+own cells, 1.0% flat), the cluster's share of the sensor drop (0.519%
+VDD, 0.311% VSS, as in r42) and the instance check of every sensor and
+SRAM (worst sensor 0.656% VDD, 0.462% VSS, no cell or signal wire in a
+keep-out).
 
 5 Flat timing
 =============

@@ -95,8 +95,8 @@ extracted.
 | Static IR drop, cluster | 2.0% per rail | 0.87% VDD, 0.86% VSS (sign-off, each slice one load) | r43 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r42 |
 | Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.311% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r43 |
-| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.462% VSS at the worst of the four sensors | `check_instances.tcl` on r42 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r42 |
+| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.462% VSS at the worst of the four sensors | `check_instances.tcl` on r43 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r43 |
 | Slice size | 25,000 cells | 25,409 cells at `NUM_RULES` 18 (sign-off's count) | r42 |
 | Top's own logic | 14,000 cells | 20,639 cells at synthesis (sign-off's count), 25,985 placed with buffers | r43 |
 | Power | | slice 26.31 mW (r42), cluster 112.1 mW (r43) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42, r43 |
