@@ -41,12 +41,13 @@ sad_cluster_ROUTE_INPUT := 7_groute_shift
 sad_slice_ROUTE_THREADS   := 12
 sad_cluster_ROUTE_THREADS := 14
 
-# Layout that each level hands on: the ECO database (9_eco) of both. The
-# slice's final stage missed the scan_out budget by 12 ps (run r42), which
-# its ECO mends by Vt swaps in place, and the cluster's missed hold at FF
-# on one endpoint (run r34).
+# Layout that each level hands on. The slice's final stage missed the
+# scan_out budget by 12 ps (run r42), which its ECO mends by Vt swaps in
+# place. The cluster's ECO repairs hold at FF (run r34), and its delay
+# cells cost one input path 5.5 ps of setup at SS (run r43), which Vt
+# swaps on the routed ECO database mend.
 sad_slice_LAYOUT   := 9_eco
-sad_cluster_LAYOUT := 9_eco
+sad_cluster_LAYOUT := 10_vt
 SLICE_LAYOUT       := $(BUILD)/sad_slice/$(sad_slice_LAYOUT)
 CLUSTER_LAYOUT     := $(BUILD)/sad_cluster/$(sad_cluster_LAYOUT)
 
@@ -224,6 +225,19 @@ sad_slice_ECO_SCRIPTS   :=
 sad_cluster_ECO_SCRIPTS := flow/lib/budget_arrivals.tcl $(SLICE_LAYOUT).odb $(SLICE_LAYOUT).spef
 
 $(foreach design,sad_slice sad_cluster,$(eval $(call eco_stages,$(design))))
+
+# Vt swaps on the routed ECO database, with its shift report
+$(BUILD)/sad_cluster/10_vt.odb $(BUILD)/sad_cluster/10_vt.def $(BUILD)/sad_cluster/10_vt.v $(BUILD)/sad_cluster/10_vt.spef &: \
+		$(call stamp,$(BUILD)/sad_cluster/9_eco.odb $(BUILD)/sad_cluster/9_eco.spef flow/lib/vt_swap.tcl \
+		$(ECO_SCRIPTS) flow/sad_cluster/setup.tcl $(sad_cluster_SDC))
+	$(call run_openroad,sad_cluster,flow/lib/vt_swap.tcl,$(BUILD)/sad_cluster/10_vt.log)
+
+$(BUILD)/sad_cluster/10_vt_shift.rpt: $(call stamp,$(BUILD)/sad_cluster/10_vt.odb $(BUILD)/sad_cluster/10_vt.spef \
+		$(SHIFT_SCRIPTS) flow/sad_cluster/setup.tcl $(sad_cluster_SDC))
+	$(call run_shift,sad_cluster,10_vt,$(BUILD)/sad_cluster/10_vt.spef)
+
+.PHONY: sad_cluster-vt
+sad_cluster-vt: $(BUILD)/sad_cluster/10_vt.odb $(BUILD)/sad_cluster/10_vt_shift.rpt
 
 # Views of each level, one corner a session: the slice's for the cluster,
 # the cluster's for the chip

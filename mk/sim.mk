@@ -7,8 +7,9 @@ BUILD ?= build
 
 .PHONY: scan-sim reset-sim
 
-# Latest netlist from the scan stage on, unless given
-latest_netlist = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-9]_*.v)))
+# The netlist that the level hands on, else the latest from the scan stage
+# on, unless given
+latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/$($(1)_LAYOUT).v) $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-8]_*.v))))
 
 NETLIST       ?= $(call latest_netlist,$(LEVEL))
 SLICE_NETLIST ?= $(call latest_netlist,sad_slice)

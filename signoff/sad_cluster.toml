@@ -10,7 +10,7 @@ patience = 4
 # The stage that the cluster hands on (sad_cluster_LAYOUT in mk/flow.mk),
 # which make passes with -D layout=
 [vars]
-layout = "9_eco"
+layout = "10_vt"
 
 [files]
 synth = "build/sad_cluster/1_synth.v"
