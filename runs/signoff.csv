@@ -11,7 +11,7 @@ sad_cluster,hold_slack_ns,0.009317
 sad_cluster,max_delays_ns,0.909
 sad_cluster,period_ns,0.909
 sad_cluster,power_mw,112.102
-sad_cluster,setup_slack_ns,-0.00547
+sad_cluster,setup_slack_ns,0.010185
 sad_cluster,synth_cells,20639
 sad_cluster,timed_endpoints,36677
 sad_cluster,wire_length_um,352170
