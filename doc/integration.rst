@@ -13,23 +13,22 @@ Mendoza-SAD Integration Notes
 The cluster is delivered as one hard block. The following table lists its
 views and the slice's, all built by ``make`` from the repository into
 ``build/``. Each level's views are written from the database that it hands
-on, its ECO stage (``9_eco``). Release 1.0's views (run r40, commit
+on: the slice's ECO stage (``9_eco``) and, in release 1.1, the cluster's
+Vt stage after its ECO stage (``10_vt``). Release 1.0's views (run r40, commit
 ``083b7ee``) pass sign-off at both levels, with flat timing holding every
-path and slice budget (sections 3.2 and 5). Release 1.1's slice views
-are those of run r42, which passed sign-off. Its cluster's ECO stage was
-run again in r43, with hold on the spine data repaired to the slice's
-budget. Flat timing on r43 holds every slice budget (the minimum of
-``spn_req_flit`` at -61.5 ps at SS against -70 ps, r42 -88.2 ps), but the
-cluster misses setup at SS by 5.5 ps on the XC credit input at sign-off
-and in flat timing, so release 1.1 is not signed off.
+path and slice budget (sections 3.2 and 5). Release 1.1's views are
+those of runs r42 (slice) and r44 (cluster), which pass sign-off at both
+levels, with flat timing clean in both modes at both corners and every
+slice budget held (the minimum of ``spn_req_flit`` at -61.5 ps at SS
+against -70 ps).
 
 =====================  ======================================================  ===========================================
 View                   Cluster                                                 Slice (inside the cluster)
 =====================  ======================================================  ===========================================
-Netlist                ``build/sad_cluster/9_eco.v``                           ``build/sad_slice/9_eco.v``
+Netlist                ``build/sad_cluster/10_vt.v``                           ``build/sad_slice/9_eco.v``
 Abstract LEF           ``build/sad_cluster/sad_cluster.lef``                   ``build/sad_slice/sad_slice.lef``
 Liberty (SS, TT, FF)   ``build/sad_cluster/sad_cluster_{ss,tt,ff}.lib``        ``build/sad_slice/sad_slice_{ss,tt,ff}.lib``
-GDS                    ``build/sad_cluster/9_eco.gds``                         ``build/sad_slice/9_eco.gds``
+GDS                    ``build/sad_cluster/10_vt.gds``                         ``build/sad_slice/9_eco.gds``
 SPEF                   sign-off output, ``parasitics/CORNER.spef``             sign-off output, ``parasitics/CORNER.spef``
 SDC                    stand-alone files of the hand-off folder (section 8)    ``constraints/sad_slice_{func,shift}.sdc``
 =====================  ======================================================  ===========================================
@@ -505,6 +504,11 @@ hand-off ran the cluster's sign-off again (SIGNOFF PASS, its record
 check now comparing the committed figures) and flat timing, which
 passed.
 
+Release 1.1's folder was built by ``make handoff RUN=r44`` in a clean
+checkout of ``8f15b57`` (32 files and the manifest, not marked dirty),
+after the cluster's whole sign-off again (SIGNOFF PASS) and flat timing,
+which passed.
+
 9 Release 1.1
 =============
 
@@ -536,8 +540,9 @@ two flops and a gate, and its ports, outline and pins are unchanged.
 ----------
 
 Both levels of release 1.1 are laid out from their RTL by the flow of
-release 1.0, since the slice changes. The cluster hands on its ECO stage
-(``9_eco``) as in release 1.0. The functional ECO of the release 1.1 plan,
+release 1.0, since the slice changes. The cluster hands on the Vt stage
+that follows its ECO stage (``10_vt``, run r44), which swaps two delay
+cells to SLVT in place. The functional ECO of the release 1.1 plan,
 which patched the throttle release level into release 1.0's routed
 cluster (run r41), is not part of the build. Its scripts stay in the
 repository (``mk/base.mk``, ``mk/patch.mk``, ``flow/lib/patch*``,

@@ -978,7 +978,11 @@ delay on the lower slices' short paths into the stations. The cluster's
 ECO stage therefore repairs hold on ``spn_req_flit`` with each slice arc
 at the earliest change that the slice's own sign-off accepts, which is
 338.2 ps after the slice's clock pin at SS and 235.2 ps at FF for a data
-bit (run r43).
+bit (run r43). Its delay cells can cost setup on paths that share them,
+as on the XC credit input in run r43. A stage after the ECO therefore
+swaps LVT cells to their SLVT twins in place on the routed database, on
+paths under 10 ps of setup at SS, and keeps a swap only where hold
+through the cell stays at 10 ps or more (run r44).
 
 A chain's last flop reaches the cluster's ``scan_out`` pin through the
 spine's buffers only, and that pin has 500 ps in ``func``. The top's part

@@ -93,6 +93,9 @@ r43a   sad_cluster  ECO             -59.2     -66.5     +15.9 / +5.3    --      
 r43b   sad_cluster  ECO             -1.6      -1.6      +21.9 / +9.3    --        0      69.5%           r43_spine_hold_budget.rst
 r43b   sad_cluster  ECO, sign-off   -5.5      -8.0      +25.6 / +9.3    0         0      69.5%           r43_spine_hold_budget.rst
 r43b   both         flat timing     -5.5      --        +25.6 / +9.3    --        --     --              r43_spine_hold_budget.rst
+r44    sad_cluster  Vt swap         +14.0     0         +21.9 / +9.3    --        --     69.5%           r44_vt_swap.rst
+r44    sad_cluster  Vt, sign-off    +10.2     0         +25.6 / +9.3    0         0      69.5%           r44_vt_swap.rst
+r44    both         flat timing     +5.7      --        +25.6 / +9.3    --        --     --              r44_vt_swap.rst
 =====  ===========  ==============  ========  ========  ==============  ========  =====  ==============  ==========================
 
 Area is the cell count at synthesis, or the utilization of the core by

@@ -15,7 +15,7 @@ and placed four times.
 
 ![Routed cluster](runs/img/sad_cluster_routed.png)
 
-The picture is the routed cluster of release 1.1 (run r43) after its ECO
+The picture is the routed cluster of release 1.1 (run r44) after its Vt
 stage (196.416 x 336.192 um): the four slices as macros (right column
 mirrored), the spine's wiring between them and the XC and RS bottom
 stations in the strip below. The routed slice (run r42) is in
@@ -42,22 +42,24 @@ DRC passed at the default windows and at seeds 2 and 3 at both levels
 top and a start gate in each slice's sensor interface, so that no start
 left in the sensor's unreset flops reaches it after reset (integration
 notes, section 9). Both levels are laid out again from the RTL by release
-1.0's flow (run r42, `runs/r42_release_1_1.rst`), and both hand on their
-ECO stage. **Release 1.1 is not signed off.** In r42 both levels gave
-SIGNOFF PASS (slice setup +4.2 ps, hold +8.1 ps at FF; cluster setup
-+11.2 ps, hold +6.3 ps at FF), but flat timing missed the slices'
-minimum budget of `spn_req_flit` (-88.2 ps against -70 ps at SS), because
-the cluster repaired hold on those paths to the slices' views and not to
-the budget. Run r43 (`runs/r43_spine_hold_budget.rst`) repeats the
-cluster's ECO stage with that hold repair held to the slice's budget,
-and the build now holds its database. Flat timing on it holds every
-slice budget (`spn_req_flit` at -61.5 ps at SS), but the cluster's
-sign-off fails setup at SS by 5.5 ps on the XC credit input, where the
-ECO's second hold pass put a delay cell. That miss stands in
-`signoff/pending` for sign-off and for flat timing. The slice, its sign-off and its views are r42's.
-`make handoff RUN=r42` built release 1.1's hand-off folder from r42's
-databases at commit `f37252e` (`runs/r42_handoff_manifest.txt`). No
-hand-off of r43 was built. The functional ECO of the release 1.1 plan, which patched the
+1.0's flow (run r42, `runs/r42_release_1_1.rst`). The cluster's ECO stage
+repairs hold on the spine data to the slices' budget (run r43,
+`runs/r43_spine_hold_budget.rst`), and a Vt stage on its routed database
+then mends the setup that the delay cells cost (run r44,
+`runs/r44_vt_swap.rst`). The slice hands on its ECO stage (`9_eco`) and
+the cluster its Vt stage (`10_vt`). **On these databases both levels give
+SIGNOFF PASS**: the slice in r42's whole run and in r44's run with the
+release bars (29 checks), the cluster in r44's whole run (29 checks) and
+its run with the release bars (30 checks), r44's three runs from a clean
+checkout of commit `8f15b57`, with the lock compared. Flat timing is clean
+in both modes at both corners with every slice budget held, every check
+of the project's own passed on those databases, and `signoff/pending` is
+empty. Release 1.1 was not rebuilt as one `make release` from an empty
+build folder. Its stages ran in r42 to r44 from the commits that their
+records name. `make handoff RUN=r44` built release 1.1's hand-off folder from these
+databases in the clean checkout of `8f15b57` (32 files and the manifest,
+`runs/r44_handoff_manifest.txt`), after the cluster's whole sign-off
+again (SIGNOFF PASS, 30 checks) and flat timing, which passed. The functional ECO of the release 1.1 plan, which patched the
 throttle release level into release 1.0's routed cluster, is not part of
 the build; its scripts stay in the tree and run at commit `5598765` (run
 r41, which left 53 routing violations and 2 shorts in the patch's route).
@@ -72,7 +74,9 @@ checks' reset condition (r14).
 The figures come from the runs named in the last column (records in
 `runs/`), built at commit `470817f` (r21 and r22), for r32 at commit
 `813d3c0`, for the release run r40 of release 1.0 at commit `083b7ee`,
-and for r42 of release 1.1 at the commits its record names. Rows of r40
+for r42 and r43 of release 1.1 at the commits their records name, and for
+r44 at commit `add767d` (its sign-off runs from a clean checkout of
+`8f15b57`). Rows of r40
 are release 1.0's and are kept where release 1.1 did not measure again. "Sign-off"
 marks a figure of the sign-off command's own run, with parasitics that it
 extracted.
@@ -81,37 +85,36 @@ extracted.
 |---|---|---|---|
 | Core clock, slice | 909 ps at SS | setup slack +4.2 ps (sign-off) | r42 |
 | Hold, slice | SS and FF | +31.6 ps at SS, +8.1 ps at FF in `func` and in `shift` (sign-off) | r42 |
-| Core clock, cluster | 909 ps at SS | setup slack -5.5 ps, XC credit input to the credit counter (sign-off; **miss**) | r43 |
-| Hold, cluster | SS and FF | +25.6 ps at SS, +9.3 ps at FF in `func` and in `shift` (sign-off) | r43 |
-| Scan shift | 200 MHz | setup +853.9 ps (slice, r42) and +2,061.3 ps (cluster, r43) at SS; hold as in `func` (sign-off) | r42, r43 |
+| Core clock, cluster | 909 ps at SS | setup slack +10.2 ps, XC credit input to the credit counter (sign-off; r43's ECO alone -5.5 ps) | r44 |
+| Hold, cluster | SS and FF | +25.6 ps at SS, +9.3 ps at FF in `func` and in `shift` (sign-off) | r44 |
+| Scan shift | 200 MHz | setup +853.9 ps (slice, r42) and +2,061.3 ps (cluster, r44) at SS; hold as in `func` (sign-off) | r42, r44 |
 | Throughput | 1 request per cycle per slice | `bench_slice_throughput_pct` 100 | bench `workload` |
 | Latency | at most 6 cycles | `bench_request_latency_cycles` 6 (MC 5, XC and RS 6) | bench `workload` |
 | Rule match to SRAM address | 2 cycles | 2 (P1 and P2) | specification section 4 |
 | Slice outline | 2:1 at 53% | 71.136 x 142.272 um (10,120.7 um2), 58.8% routed | r42 |
 | Cluster outline | locked goal 66,034 um2 | 196.416 x 336.192 um (66,033.5 um2) | r42 |
 | Channel between stacked slices | at most 10 um | 1.728 um | r22 |
-| SLVT share | at most 35% | 0.9% of cells in the slice, 1.6% of the cluster's own, 1.0% flat | `check_vt.tcl` on r43 |
+| SLVT share | at most 35% | 0.9% of cells in the slice, 1.6% of the cluster's own, 1.0% flat | `check_vt.tcl` on r44 |
 | Static IR drop, slice | 1.0% per rail | 0.44% VDD, 0.49% VSS (sign-off) | r42 |
-| Static IR drop, cluster | 2.0% per rail | 0.87% VDD, 0.86% VSS (sign-off, each slice one load) | r43 |
+| Static IR drop, cluster | 2.0% per rail | 0.87% VDD, 0.86% VSS (sign-off, each slice one load; r44 0.87% on the worst rail) | r43, r44 |
 | Sensor supply drop, slice share | 0.3% | 0.137% VDD, 0.150% VSS | `check_sensor.tcl` on r42 |
-| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.311% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r43 |
-| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.462% VSS at the worst of the four sensors | `check_instances.tcl` on r43 |
-| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r43 |
+| Sensor supply drop, cluster share | 0.7% | 0.519% VDD, 0.311% VSS at the slice straps over the worst sensor (each slice's current where it draws it) | `sensor_grid.tcl` on r44 |
+| Sensor supply drop, both levels | 1.0% | 0.656% VDD, 0.462% VSS at the worst of the four sensors | `check_instances.tcl` on r44 |
+| Sensor keep-out | no cell within 2 um, no signal on M1 to M4 | no cell and no signal wire in any of the four keep-outs | `check_instances.tcl` on r44 |
 | Slice size | 25,000 cells | 25,409 cells at `NUM_RULES` 18 (sign-off's count) | r42 |
-| Top's own logic | 14,000 cells | 20,639 cells at synthesis (sign-off's count), 25,985 placed with buffers | r43 |
-| Power | | slice 26.31 mW (r42), cluster 112.1 mW (r43) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42, r43 |
-| Flat timing | no violation, both modes, SS and FF | setup -5.5 ps at SS in `func` (the cluster's miss above; **miss**) and +853.9 ps in `shift`; hold +25.6 ps at SS and +9.3 ps at FF in both modes; every slice budget held, `spn_req_flit`'s minimum at -61.5 ps at SS against -70 ps (r42: -88.2 ps) | r43 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, 29 with the release bars, r42); cluster FAIL, 28 checks passed and `slack` failed (r43; r42's database passed 29 checks, 30 with the release bars), lock compared | r42, r43 |
+| Top's own logic | 14,000 cells | 20,639 cells at synthesis (sign-off's count), 25,985 placed with buffers | r44 |
+| Power | | slice 26.31 mW (r42), cluster 112.1 mW (r44) on the workload (sign-off, estimate: each SRAM at its Liberty power of 6.04 mW plus 3 mW) | r42, r44 |
+| Flat timing | no violation, both modes, SS and FF | setup +5.7 ps at SS in `func` (inside the slices) and +853.9 ps in `shift`; hold +25.6 ps at SS and +9.3 ps at FF in both modes; every slice budget held, `spn_req_flit`'s minimum at -61.5 ps at SS against -70 ps (r42: -88.2 ps) | r44 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks in its whole run, r42; 29 with the release bars, r44); cluster PASS (29 checks in its whole run, 30 with the release bars, r44), lock compared | r42, r44 |
 
 The project's own checks on the ECO databases: the scan shift simulation
 through all four chains of the slice (2,041, 2,041, 2,041 and 2,038
 flops, r42) and through all 18 chains of the cluster (3,177 flops at
-most, r43), the four-state reset simulation, both levels' floorplan
+most, r44), the four-state reset simulation, both levels' floorplan
 checks, the bump map, the Vt check, the slice's sensor drop, the
-cluster's share of the sensor drop and the instance check of every sensor
-and SRAM passed (the cluster's on r43). Flat timing on r43 failed on the
-cluster's setup miss alone. The instance check's two bad-input cases were
-last run on r37.
+cluster's share of the sensor drop, the instance check of every sensor
+and SRAM and flat timing passed (the cluster's on r44, the slice's on
+r42). The instance check's two bad-input cases were last run on r37.
 
 ## Closed and open
 
@@ -171,6 +174,10 @@ to the slice's budget. The bench's `stale_start` sweep was run again on
 the RTL before the start gate and fails there (16 of its 50 points and
 the power-up case).
 
+Closed in r44 (`runs/r44_vt_swap.rst`): the cluster's setup at SS
+(-5.5 ps in r43, +10.2 ps at sign-off), by Vt swaps of two delay cells
+in place on the routed ECO database.
+
 Open, each with its cause in the run named:
 
 * the cluster did not rebuild bit for bit between r34 and r37: the repair
@@ -184,13 +191,10 @@ Open, each with its cause in the run named:
   measurement if the power-up reset and a period written right after it
   end before the conversion does (block specification, section 8.2);
   the bench's power-up reset is 320 cycles long for that reason;
-* the cluster's ECO stage (r43) misses setup at SS by 5.5 ps at sign-off
-  on the XC credit input into the station's credit counter, which flat
-  timing repeats. Its second hold pass put a 57.9 ps delay cell on that
-  path after the first pass's cell of the credit counter had been moved
-  beside its loads. Vt swaps in place on the routed database, or moving
-  only the spine data's delay cells, would mend it; neither has run
-  (r43 record, section 4);
+* the flow refers an input port's budget to another clock arrival than
+  sign-off does, so it reads input paths about 4 ps better (the XC credit
+  input: -1.6 ps in the flow, -5.5 ps at sign-off, r43). The cluster's Vt
+  stage therefore mends setup to 10 ps (r44 record, section 1);
 * the flow's SDC gives the stations' queue clock gates a setup-only
   uncertainty, which takes the place of the clock's at the registers
   behind them, so those registers have no hold uncertainty in the
@@ -230,7 +234,8 @@ the ASAP7 kit with its fakeregfile macros in place (`$FLOW_HOME`,
 | `make slice` | the slice from synthesis to GDS, its pictures and its views |
 | `make cluster` | the cluster from synthesis to GDS with the slice's GDS merged, its pictures and its views |
 | `make sad_slice-place` | one stage (also `-synth`, `-floorplan`, `-scan`, `-pdn`, `-repair`, `-clock`, `-groute`, `-route`, `-final`, and the same for `sad_cluster`) |
-| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); both levels hand on their ECO database (the cluster since r34, the slice since r42, whose setup repair swaps Vt in place) |
+| `make sad_slice-eco`, `make sad_cluster-eco` | the ECO stage on a level's final database: shift hold repair at FF, the level's edits and func repair of what misses on the extraction, a detailed route of every signal net from global routes, fill and SPEF (`9_eco`); the slice hands on its ECO database (since r42, whose setup repair swaps Vt in place) |
+| `make sad_cluster-vt` | the cluster's Vt stage on its routed ECO database: LVT cells on paths under 10 ps of setup at SS take their SLVT twins in place, where hold through them stays at 10 ps or more, then extraction and the shift report (`10_vt`, handed on since r44) |
 | `make sad_slice-clock`, `make sad_slice-route` | the stage and its report of the scan shift mode (`6_clock_shift.rpt`, `8_route_shift.rpt`), timed with the sign-off SDC of `shift` (the same for `sad_cluster`) |
 | `make bumps`, `make check-bumps` | write the cluster's bump map into its sign-off configuration, or check that the committed map is this grid's |
 | `make model` | the Murphi models of the tracker |
