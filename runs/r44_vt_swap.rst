@@ -116,6 +116,9 @@ or signal wire in a keep-out). A first instance check did not
 finish: three sign-off runs at once ran the machine out of memory, and
 the runs and the check were stopped with it. The check ran again and
 passed, and the sign-off runs were started again two at a time.
+``make check-instances-cases`` on the same databases caught both of its
+bad inputs (a cell moved into a sensor's keep-out, ``cell_in_keepout``,
+and a signal wire over a sensor, ``wire_over_sensor``).
 
 4 Release bars and hand-off
 ===========================
@@ -148,5 +151,4 @@ port slacks in six fresh sessions:
 
 The slice was not laid out or signed off again in its whole run, and its
 layout, views and own checks are r42's. Release 1.1 was not built as
-one ``make release`` from an empty build folder. The instance check's
-bad-input cases were last run on r37.
+one ``make release`` from an empty build folder.

@@ -114,7 +114,9 @@ most, r44), the four-state reset simulation, both levels' floorplan
 checks, the bump map, the Vt check, the slice's sensor drop, the
 cluster's share of the sensor drop, the instance check of every sensor
 and SRAM and flat timing passed (the cluster's on r44, the slice's on
-r42). The instance check's two bad-input cases were last run on r37.
+r42). The instance check's two bad-input cases (a cell moved into a
+sensor's keep-out, a signal wire over a sensor) were caught on r44's
+databases.
 
 ## Closed and open
 
